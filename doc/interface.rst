@@ -1,0 +1,572 @@
+Interface
+=========
+
+The reassembler is seen from outside as ``rsm_top``. It takes packet
+descriptors from the receive pipeline, returns one packet ack for each of
+them to the reliability engine, and hands one completion for each retired
+message to the host writer. Software reaches configuration and counters over
+AXI4-Lite. Inside, four copies of the hardened slice ``rsm_slice`` each own 64
+peers. This page gives what is seen at the ports and registers of both levels,
+and is the reference for the testbench and the reference model.
+
+All times are in cycles of ``clk`` (960 ps) unless stated. Every field is
+little-endian within its bus: a field written ``[a:b]`` occupies those bits.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 960 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, 1920 ps, rising with every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous assertion
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - descriptor handshake on ``clk``
+   * - ``desc_data``
+     - in
+     - 128
+     - descriptor, see below
+   * - ``cmp_valid``, ``cmp_ready``
+     - out, in
+     - 1, 1
+     - completion handshake on ``clk``
+   * - ``cmp_data``
+     - out
+     - 96
+     - completion, see below
+   * - ``re_tx_valid``
+     - out
+     - 1
+     - an ack word is on ``re_tx_data`` this cycle (no ready, credit based)
+   * - ``re_tx_data``
+     - out
+     - 64
+     - ack word, see below
+   * - ``re_credit``
+     - in
+     - 1
+     - one credit for each cycle in which it is high and ``re_up`` is high
+   * - ``re_up``
+     - out
+     - 1
+     - registered; high once the core is out of reset and initialised
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - write response, always OKAY
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     -
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - read data, always OKAY
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     -
+     - scan; ``scan_en`` is 0 in functional mode
+
+Handshakes follow AXI rules: a transfer happens on a rising edge of its clock
+with valid and ready both high, and a valid, once raised, holds with its data
+until the transfer. All outputs come straight from flops.
+
+Descriptor (``desc_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [7:0]
+     - ``peer``
+     - source peer, 0 to 255
+   * - [23:8]
+     - ``psn``
+     - per-peer packet sequence number, wraps at 2^16
+   * - [39:24]
+     - ``msn``
+     - per-peer message sequence number, wraps at 2^16
+   * - [63:40]
+     - ``offset``
+     - byte offset of the payload in its message
+   * - [79:64]
+     - ``length``
+     - payload bytes
+   * - [103:80]
+     - ``msg_len``
+     - total message bytes
+   * - [127:104]
+     - reserved
+     - must be zero
+
+A descriptor is malformed when ``length`` is 0, when ``offset + length``
+(25-bit sum) exceeds ``msg_len``, or when a reserved bit is set.
+
+Ack word (``re_tx_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word carries up to three independent fields. A field whose kind or valid
+bit is 0 is empty. ``re_tx_valid`` is high only when at least one field is
+full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [2:0]
+     - ``ack_kind``
+     - packet ack: 0 none, 1 ACK, 2 DUP, 3 NACK_SEQ, 4 NACK_DROP, 5 NACK_ERR
+   * - [10:3]
+     - ``ack_peer``
+     - peer of the acknowledged descriptor
+   * - [26:11]
+     - ``ack_psn``
+     - PSN of the acknowledged descriptor (always its own)
+   * - [27]
+     - ``credit_valid``
+     - one message credit returned
+   * - [35:28]
+     - ``credit_peer``
+     - peer of the retired message
+   * - [36]
+     - ``tmo_valid``
+     - timeout NACK
+   * - [44:37]
+     - ``tmo_peer``
+     - peer of the stalled message
+   * - [60:45]
+     - ``tmo_msn``
+     - MSN of the stalled message
+   * - [63:61]
+     - reserved
+     - zero
+
+Packet ack kinds:
+
+* ACK: the packet is new and was accepted.
+* DUP: the packet had been received before, or belongs to a message that is
+  already behind the message window (a late packet). It is not needed again.
+* NACK_SEQ: the PSN is ahead of the 256-packet window and the packet was
+  dropped. The window base is stalled at the lowest PSN that the engine has
+  not seen acknowledged with ACK or DUP, and the engine should resend from
+  there. At most one NACK_SEQ is outstanding per peer.
+* NACK_DROP: as NACK_SEQ, but a NACK_SEQ for this peer is already
+  outstanding, so no new recovery is requested. The packet must be sent again
+  later.
+* NACK_ERR: the descriptor was malformed, or its MSN is ahead of the message
+  window. It was dropped and the slice's error-status bit is set.
+
+The outstanding NACK_SEQ of a peer ends when a packet with the PSN that was the
+window base at the time of the NACK_SEQ is accepted (ACK), or when the peer is
+initialised.
+
+Every descriptor gets exactly one packet ack. A peer-init command gets none.
+
+Completion (``cmp_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [7:0]
+     - ``peer``
+     -
+   * - [23:8]
+     - ``msn``
+     -
+   * - [47:24]
+     - ``msg_len``
+     - the message length; 0 for an expired message
+   * - [49:48]
+     - ``status``
+     - 0 complete, 1 expired
+   * - [65:50]
+     - ``timestamp``
+     - ``clk`` cycle count (mod 2^16) at retirement in the slice
+   * - [95:66]
+     - reserved
+     - zero
+
+Completions of one peer leave in MSN order with no MSN skipped. Completions of
+different peers may interleave in any order.
+
+Function
+--------
+
+Peers and slices
+~~~~~~~~~~~~~~~~
+
+A descriptor for peer ``p`` goes to slice
+``p[1:0] ^ p[3:2] ^ p[5:4] ^ p[7:6]`` as local peer ``p[7:2]``. Conversely a
+slice ``s`` maps local peer ``l`` back to ``{l, s ^ l[1:0] ^ l[3:2] ^ l[5:4]}``.
+
+Packet window
+~~~~~~~~~~~~~
+
+Each peer has a window base ``base`` (reset 0). For a packet with PSN ``q``,
+let ``e = (q - base) mod 2^16``:
+
+* ``e >= 2^15``: behind the window, DUP.
+* ``e < 256``: inside. The packet is a duplicate (DUP) if it was received
+  since it entered the window, else it is new.
+* otherwise ahead: NACK_SEQ or NACK_DROP, dropped.
+
+After a new packet is marked received, ``base`` advances past every received
+PSN, so ``base`` is always the lowest PSN not yet received.
+
+Message window
+~~~~~~~~~~~~~~
+
+Each peer has a head MSN ``head`` (reset 0) and ``SLOTS`` = 8 message slots;
+MSN ``m`` uses slot ``m mod 8``. For an inside-window packet that is not a
+duplicate and is well formed, let ``d = (msn - head) mod 2^16``:
+
+* ``d < 8``: in the window. The packet is marked received, acked ACK, and its
+  length is added to its message's coverage.
+* ``d >= 2^15``: late (message already retired or expired). Marked received,
+  acked DUP, no coverage update.
+* otherwise: MSN ahead of the window, NACK_ERR, not marked, error-status set.
+
+A malformed descriptor inside the window is NACK_ERR, not marked, and sets
+error-status. A duplicate or out-of-window PSN is judged on its PSN alone:
+such a descriptor is never NACK_ERR.
+
+A message is opened by its first accepted packet, which records ``msg_len``.
+Opening MSN ``head + d`` also opens every unopened slot between the head and
+it, so that a message whose packets are all lost can time out. A message
+completes when its covered bytes equal the ``msg_len`` recorded at opening.
+
+Retirement
+~~~~~~~~~~
+
+The head message of a peer retires when it is complete (status 0) or expired
+(status 1, ``msg_len`` 0). Retiring frees the slot, increments ``head`` and
+returns one message credit (``credit_valid``/``credit_peer``) for the peer. A
+slice retires at most one message per cycle, round-robin over its peers. Every
+retired message produces exactly one completion and exactly one credit.
+
+Loss detection
+~~~~~~~~~~~~~~
+
+A sweeper visits every slot of every peer once in 512 cycles. A slot is
+waiting when it is open, not complete and not expired. A waiting slot that saw
+no new packet since the last visit ages by one; any other slot is rearmed (age
+and retry count cleared). When the age reaches ``TIMEOUT`` the block sends a
+timeout NACK (peer, MSN) and counts a retry; when the retry count reaches
+``RETRIES`` it expires the message instead. ``TIMEOUT`` = 0 turns timeouts
+off.
+
+Peer initialisation
+~~~~~~~~~~~~~~~~~~~
+
+A write to ``PEER_INIT`` queues a command that enters the descriptor stream
+behind every descriptor already accepted. In its slot the peer gets the new
+``base`` and ``head`` from ``PEER_INIT_ARG``, an empty message window, no
+received packets, no outstanding NACK_SEQ and coverage that matches no MSN.
+Descriptors of that peer accepted before the command are judged on the old
+state, those after it on the new. Messages still in the window are dropped
+without completion or credit.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two descriptors of one peer or one message in one slice
+     - judged and applied in arrival order, as if one at a time
+   * - sweeper fetch and a new packet on the same slot in one cycle
+     - the packet's progress is kept for the next visit
+   * - expire and the completing packet of one message
+     - the first to reach the window wins; the other does nothing. In the same
+       cycle the completion wins. Either way one completion and one credit
+   * - peer init and descriptors of that peer in flight
+     - stream order, as above
+   * - AXI read of a counter and its update in one cycle
+     - the read returns the value before or after the update (order free)
+   * - AXI write and read pending together
+     - the write is performed first
+   * - ``cmp_ready`` held low
+     - completions wait in the retirement FIFOs; then retirement stops, then
+       window updates go on, descriptor intake stops only when ack credits or
+       slice queues run out
+   * - ``re_credit`` withheld
+     - no ack word is sent; acks queue, then descriptor intake stops
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts one descriptor per cycle when peers are spread over the four
+slices. A slice starts one descriptor every other cycle. The packet ack of a
+descriptor accepted with its slice queue empty and no other ack competing is
+on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
+11).
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is ``clk`` divided by two from the same source, so transfers
+between the domains are timed as synchronous paths of one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears all core state and every SRAM (256 cycles of initialisation
+       after release). ``desc_ready``, ``cmp_valid``, ``re_tx_valid`` and
+       ``re_up`` are low from assertion until initialisation ends. Credits
+       granted before are void: the engine restarts its count when ``re_up``
+       rises and grants afresh. An AXI access that meets it is held and
+       completes after release; a write may then be performed again.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - clears the AXI slave only; an access in progress is dropped without a
+       response. Configuration, counters and traffic are not touched.
+
+Both resets are asserted asynchronously and released through a two-flop
+synchroniser followed by two plain flops in their own domain. While a reset
+is active, its domain's ready and valid outputs are low, so no port accepts a
+transfer. Together they do the union of the above.
+
+Registers
+---------
+
+Word addresses on the 12-bit AXI address; ``axi_awaddr[1:0]`` and
+``axi_araddr[1:0]`` are ignored. Byte strobes apply to RW registers. Unlisted
+addresses read 0 and ignore writes. Every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52534D01
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] sweeper enable
+   * - 0x008
+     - ``TIMEOUT``
+     - RW
+     - 0x8
+     - [7:0] sweeps without progress before a timeout NACK; 0 off
+   * - 0x00C
+     - ``RETRIES``
+     - RW
+     - 0x3
+     - [3:0] timeout NACKs before the message expires
+   * - 0x010
+     - ``ERR_STATUS``
+     - W1C
+     - 0x0
+     - [3:0] error-status bit of slices 0 to 3
+   * - 0x014
+     - ``PEER_INIT_ARG``
+     - RW
+     - 0x0
+     - [15:0] new base PSN, [31:16] new head MSN
+   * - 0x018
+     - ``PEER_INIT``
+     - W, R
+     - 0x0
+     - write [7:0] peer queues an init; read [0] a command is pending
+   * - 0x01C
+     - ``STATUS``
+     - RO
+     - 0x0
+     - [0] initialisation done
+   * - 0x020
+     - ``TIMEOUT_NACKS``
+     - RO
+     - 0
+     - timeout NACKs sent
+   * - 0x024
+     - ``EXPIRES``
+     - RO
+     - 0
+     - expire commands issued
+   * - 0x028
+     - ``ACK_WORDS``
+     - RO
+     - 0
+     - ack words sent
+   * - 0x02C
+     - ``DESC_IN``
+     - RO
+     - 0
+     - descriptors accepted at the port
+   * - 0x100 + 0x40 s + 4 i
+     - slice ``s`` register ``i``
+     - RO, W1C
+     -
+     - see the slice registers
+
+A write to ``PEER_INIT`` while a command is pending waits until it is taken.
+Counters are 32 bits and wrap.
+
+Slice level
+-----------
+
+All slice ports are registered inside the slice, and all sit on its south
+edge in the order of the table, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ack_valid``, ``ack_data``
+     - out
+     - 1, 64
+     - packet ack and message credit to the top
+   * - ``ack_credit``
+     - in
+     - 1
+     - one ack slot freed in the top's queue for this slice (8 after reset)
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 1, 104
+     - descriptor or peer-init command from the top
+   * - ``desc_credit``
+     - out
+     - 1
+     - one slice queue entry freed; 8 pulses after initialisation
+   * - ``tok_req_valid``, ``tok_req_addr``
+     - in
+     - 1, 7
+     - fetch of four slots: [6:1] local peer, [0] slot half (slots 4h to 4h+3)
+   * - ``tok_rsp_valid``, ``tok_rsp_waiting``, ``tok_rsp_progress``, ``tok_rsp_head``
+     - out
+     - 1, 4, 4, 16
+     - fetch answer, 2 cycles after the request reaches the pins
+   * - ``tok_exp_valid``, ``tok_exp_peer``, ``tok_exp_slot``, ``tok_exp_msn``
+     - in
+     - 1, 6, 3, 16
+     - expire command
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 4, 32
+     - register access
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - read answer, 2 cycles after a read reaches the pins
+   * - ``err_status``
+     - out
+     - 1
+     - sticky error-status bit
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - core clock; synchronous reset, active low, already synchronised
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``cmp_valid``, ``cmp_data``
+     - out
+     - 1, 64
+     - completion to the top
+   * - ``cmp_credit``
+     - in
+     - 1
+     - one entry freed in the top's completion queue (4 after reset)
+
+Slice descriptor (``desc_data``): [5:0] local peer, [21:6] ``psn``, [37:22]
+``msn``, [61:38] ``offset``, [77:62] ``length``, [101:78] ``msg_len``, [102]
+reserved bits were set, [103] peer-init command. A peer-init command carries
+the new base in ``psn`` and the new head in ``msn``.
+
+Slice ack (``ack_data``): [2:0] kind (0 none, 1 ACK, 2 DUP, 3 NACK_SEQ, 5
+NACK_ERR, 6 peer-init done), [8:3] local peer, [24:9] own PSN, [40:25] window
+base after this descriptor, [41] credit valid, [47:42] credit local peer,
+[63:48] zero. The top turns NACK_SEQ into NACK_DROP where one is outstanding,
+and sends no packet ack for kind 6.
+
+Slice completion (``cmp_data``): [5:0] local peer, [21:6] ``msn``, [45:22]
+``msg_len``, [47:46] status, [63:48] timestamp.
+
+Slice registers (``cfg_addr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - name
+     - meaning
+   * - 0
+     - ``DESC``
+     - descriptors processed
+   * - 1
+     - ``ACKS``
+     - ACK sent
+   * - 2
+     - ``DUPS``
+     - DUP sent
+   * - 3
+     - ``NACKS``
+     - NACK_SEQ sent
+   * - 4
+     - ``COMPLETED``
+     - messages retired complete
+   * - 5
+     - ``EXPIRED``
+     - messages retired expired
+   * - 6
+     - ``ERRORS``
+     - NACK_ERR sent
+   * - 7
+     - ``ERR_STATUS``
+     - [0] sticky error-status bit, write 1 to clear
