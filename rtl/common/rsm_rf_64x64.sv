@@ -1,0 +1,25 @@
+// Two-port register file of 64 words by 64 bits with a bit write mask; read data follows the read edge.
+module rsm_rf_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule

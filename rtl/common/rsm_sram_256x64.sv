@@ -1,0 +1,20 @@
+// Single-port SRAM of 256 words by 64 bits; read data follows the enabled edge.
+module rsm_sram_256x64 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]  addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
