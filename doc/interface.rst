@@ -65,7 +65,7 @@ Top-level ports
    * - ``re_credit``
      - in
      - 1
-     - one credit for each cycle in which it is high and ``re_up`` is high
+     - one credit at each ``clk`` rising edge at which it is high and ``re_up`` is high
    * - ``re_up``
      - out
      - 1
@@ -193,7 +193,10 @@ The outstanding NACK_SEQ of a peer ends when a packet with the PSN that was the
 window base at the time of the NACK_SEQ is accepted (ACK), or when the peer is
 initialised.
 
-Every descriptor gets exactly one packet ack. A peer-init command gets none.
+Every descriptor gets exactly one packet ack, except one whose ack has not
+left when a core reset reaches the block, which gets none. A peer-init command
+gets none. The bits of an empty field are zero. The block holds up to 65,535
+unused engine credits, and further credits are lost.
 
 Completion (``cmp_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +226,8 @@ Completion (``cmp_data``)
      - reserved
      - zero
 
-Completions of one peer leave in MSN order with no MSN skipped. Completions of
+Completions of one peer leave in MSN order with no MSN skipped, except at a
+peer init, after which they continue from the new head. Completions of
 different peers may interleave in any order.
 
 Function
@@ -268,6 +272,9 @@ error-status. A duplicate or out-of-window PSN is judged on its PSN alone:
 such a descriptor is never NACK_ERR.
 
 A message is opened by its first accepted packet, which records ``msg_len``.
+The ``msg_len`` of later packets is not compared with it. Covered bytes that
+pass ``msg_len`` without equalling it never complete the message, which then
+ends by expiry.
 Opening MSN ``head + d`` also opens every unopened slot between the head and
 it, so that a message whose packets are all lost can time out. A message
 completes when its covered bytes equal the ``msg_len`` recorded at opening.
@@ -286,17 +293,22 @@ Loss detection
 
 A sweeper visits every slot of every peer once in 512 cycles. A slot is
 waiting when it is open, not complete and not expired. A waiting slot that saw
-no new packet since the last visit ages by one; any other slot is rearmed (age
-and retry count cleared). When the age reaches ``TIMEOUT`` the block sends a
-timeout NACK (peer, MSN) and counts a retry; when the retry count reaches
-``RETRIES`` it expires the message instead. ``TIMEOUT`` = 0 turns timeouts
-off.
+no new packet since the last visit ages by one. Any other slot is rearmed (age
+and retry count cleared). When the age reaches ``TIMEOUT``, the block expires
+the message if its retry count already equals ``RETRIES``, and otherwise sends
+a timeout NACK (peer, MSN), counts a retry and restarts the age. A message
+without progress therefore gets ``RETRIES`` timeout NACKs and expires at the
+next timeout (``RETRIES`` = 0 expires at the first). ``TIMEOUT`` = 0 turns
+timeouts off. The sweep pauses while ``CONTROL[0]`` is 0, during
+initialisation, and while its event queue is full.
 
 Peer initialisation
 ~~~~~~~~~~~~~~~~~~~
 
 A write to ``PEER_INIT`` queues a command that enters the descriptor stream
-behind every descriptor already accepted. In its slot the peer gets the new
+behind every descriptor already accepted. It takes ``PEER_INIT_ARG`` as it was
+at the write, and ``desc_ready`` is low from the write until the command has
+entered the stream. In its slot the peer gets the new
 ``base`` and ``head`` from ``PEER_INIT_ARG``, an empty message window, no
 received packets, no outstanding NACK_SEQ and coverage that matches no MSN.
 Descriptors of that peer accepted before the command are judged on the old
@@ -323,7 +335,8 @@ Where requests meet
    * - AXI read of a counter and its update in one cycle
      - the read returns the value before or after the update (order free)
    * - AXI write and read pending together
-     - the write is performed first
+     - a write whose address and data have both arrived is performed before a
+       waiting read
    * - ``cmp_ready`` held low
      - completions wait in the retirement FIFOs; then retirement stops, then
        window updates go on, descriptor intake stops only when ack credits or
@@ -338,7 +351,7 @@ The block accepts one descriptor per cycle when peers are spread over the four
 slices. A slice starts one descriptor every other cycle. The packet ack of a
 descriptor accepted with its slice queue empty and no other ack competing is
 on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
-11).
+11), provided the block holds an engine credit.
 
 Clocks and resets
 -----------------
@@ -356,19 +369,21 @@ between the domains are timed as synchronous paths of one ``clk`` period.
      - 8 ``clk`` cycles
      - clears all core state and every SRAM (256 cycles of initialisation
        after release). ``desc_ready``, ``cmp_valid``, ``re_tx_valid`` and
-       ``re_up`` are low from assertion until initialisation ends. Credits
-       granted before are void: the engine restarts its count when ``re_up``
-       rises and grants afresh. An AXI access that meets it is held and
-       completes after release; a write may then be performed again.
+       ``re_up`` are low from the third ``clk`` rising edge after assertion
+       until initialisation ends. Credits granted before are void: the engine
+       restarts its count when ``re_up`` rises and grants afresh. An AXI
+       access that meets it is held and completes after release, with the
+       effect of one access made after the reset.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - clears the AXI slave only; an access in progress is dropped without a
-       response. Configuration, counters and traffic are not touched.
+       response (a dropped write may already have been performed).
+       Configuration, counters and traffic are not touched.
 
 Both resets are asserted asynchronously and released through a two-flop
-synchroniser followed by two plain flops in their own domain. While a reset
-is active, its domain's ready and valid outputs are low, so no port accepts a
-transfer. Together they do the union of the above.
+synchroniser followed by two plain flops in their own domain. From the third
+rising edge of its clock after a reset is asserted until the domain is out of
+reset, its ready and valid outputs are low, so no port accepts a transfer. Together they do the union of the above.
 
 Registers
 ---------
@@ -452,6 +467,9 @@ addresses read 0 and ignore writes. Every response is OKAY.
      - see the slice registers
 
 A write to ``PEER_INIT`` while a command is pending waits until it is taken.
+Accesses to slice registers and writes to ``ERR_STATUS`` wait until
+``STATUS[0]`` is 1. A write to ``ERR_STATUS`` is answered after it has reached
+the slices, so a following read sees the cleared bits.
 Counters are 32 bits and wrap.
 
 Slice level
@@ -490,7 +508,8 @@ edge in the order of the table, west to east.
    * - ``tok_rsp_valid``, ``tok_rsp_waiting``, ``tok_rsp_progress``, ``tok_rsp_head``
      - out
      - 1, 4, 4, 16
-     - fetch answer, 2 cycles after the request reaches the pins
+     - fetch answer, on the pins in the second cycle after the cycle in which
+       the request is on the pins
    * - ``tok_exp_valid``, ``tok_exp_peer``, ``tok_exp_slot``, ``tok_exp_msn``
      - in
      - 1, 6, 3, 16
@@ -502,7 +521,7 @@ edge in the order of the table, west to east.
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 32
-     - read answer, 2 cycles after a read reaches the pins
+     - read answer, on the pins in the second cycle after the read
    * - ``err_status``
      - out
      - 1
