@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it step by step. Each row below is a fault that a failing case
+showed, with the fix now in the specification, or the reason for none, and the
+bench run or flow step that covers it. No bench run or flow step exists yet, so
+every row is marked planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A burst of descriptors to one slice. The slice starts one every other
+       cycle, so the fourth ack of the burst leaves 12 cycles after its
+       descriptor, and a descriptor behind seven others waits 23. An 11-cycle
+       worst case cannot hold at one descriptor per cycle into a half-rate
+       slice.
+     - high
+     - The 11-cycle limit is read as the pipeline latency with no descriptor
+       ahead in the slice and no other ack in the same merge cycle. That is 9
+       cycles, with no spine flops, so 2 cycles remain as margin.
+     - ``+test=latency`` on ``u_slice0`` and ``u_slice3``
+       (``ack_latency_cycles`` at most 11), and ``+test=workload`` reports the
+       loaded maximum and 99th percentile. Planned.
+   * - R2
+     - Full-rate traffic with many stalled messages. Timeout NACKs took the
+       packet-ack slot of the engine port (256 stalled peers used half the
+       words), intake fell to about half, and a port cycle lost at full load
+       is never made up.
+     - high
+     - Every ack word has three fields: one packet ack, one message credit,
+       one timeout NACK. The merge queues cover the longest wait in a slice
+       input queue.
+     - ``+test=workload`` with messages timing out during full-rate traffic,
+       ``desc_per_kcycle`` at least 999. Planned.
+   * - R3
+     - PSN 1001 is lost on every retry and its message expires. The base stays
+       at 1001, so PSN 1257 and later are NACKed for good, and a late copy of
+       1001 is refused as behind the message window. The peer stays dead until
+       reset.
+     - high
+     - A packet of a message behind the window is marked received and acked
+       DUP, with no coverage update, so a resend fills the hole. A peer-init
+       command restarts a peer.
+     - ``+test=loss``: one packet lost beyond the retry count, then resent,
+       then 300 more from that peer. ``+test=peer_init`` for the restart.
+       Planned.
+   * - R4
+     - The expire of message M reaches the slice while M's last packet is in
+       the coverage stage. M retires as expired, M+8 reuses the slot, and the
+       late completion marks it complete, so M+8 retires without its data and
+       a second credit leaves.
+     - high
+     - A completion and an expire each carry the MSN and act only if the slot
+       is open for that MSN and neither complete nor aborted.
+     - ``+test=expire_race`` with the expire at each offset from -3 to +3
+       cycles of the last packet, and the pipeline model in ``+test=models``.
+       Planned.
+   * - R5
+     - A head message stalls while seven later ones complete. With only open
+       and progress bits fetched, the seven still look open, age, and draw
+       seven timeout NACKs and then errors. Clearing open on fetch would hide
+       the stalled one, and the token held no MSN for the expire.
+     - high
+     - The fetch returns a waiting bit (open, not complete, not aborted) and
+       clears only progress. The head MSN comes with the fetch, so the NACK
+       and the expire carry the MSN.
+     - ``+test=loss``: exactly one timeout NACK, and only the head expires.
+       Planned.
+   * - R6
+     - After the ECO, a longer message reuses a slot. Its first packet
+       (offset 2048, length 256) is compared with the previous occupant's
+       length (256) and dropped after its ACK has left, so the message can
+       only expire.
+     - high, after the ECO
+     - The check applies only when the coverage word belongs to the
+       descriptor's open message. An opening packet is checked against its
+       own length at classification. The ack of a dropped descriptor stays as
+       sent.
+     - ECO testbench case: a longer message reuses a slot, its first packet at
+       a high offset, and completes. Planned.
+   * - R7
+     - Slice area. About 5,900 scan flops take 2,150 um2 and left 0.086 um2 a
+       cell for the rest of the first outline, less than the smallest mux. At
+       0.11 um2 a cell that outline was at 55.7%, over the 53% target.
+     - medium
+     - Core about 13,600 um2, outline 74 x 185 um, die about 340 um wide. The
+       first synthesis corrects the estimate.
+     - Cell and area counts of the first synthesis and placement, and the
+       floorplan check on utilisation at the first full pass. Planned.
+   * - R8
+     - ``re_tx_data`` keeps 306 ps inside the block. If its budget counted
+       from the clock pin, a port register clocked 330 ps late by a tree
+       balanced to the slices would have used all of it before launching.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers. The
+       registers of each interface share one branch of the tree and sit
+       within 30 ps of their mean.
+     - Sign-off timing at the top (clocks, port skew, SDC) and flat timing across
+       both levels. Planned.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R9
+     - Every packet of the head message is lost, and the next message of the
+       peer arrives complete. The lost message never opened, so it is never
+       waiting, never times out, and its peer never retires again.
+     - high
+     - Opening MSN head + d also opens every unopened slot between the head
+       and it. The lost message then times out and expires (length 0, status
+       1). A message with no packet and no later message of its peer stays
+       unknown to the block and is left to the engine's own retransmission.
+     - ``+test=loss``: all packets of one message lost behind a complete one.
+       Planned.
+   * - R10
+     - A peer is initialised while its slot 3 holds a coverage word tagged
+       with MSN 0x0013. The new connection's MSN 0x0013 matches the old tag,
+       adds to the old count, and completes before its data is placed.
+     - high
+     - Peer init and the reset initialisation write the peer's eight coverage
+       words with tag ``{13'b0, ~slot}``, whose low bits differ from the slot
+       index, so no old word matches a new MSN. The slice holds its next
+       descriptor until the writes are done.
+     - ``+test=peer_init`` with new MSNs equal to the old tags, and
+       ``+test=models``. Planned.
+   * - R11
+     - A core reset while the engine counts credits as held by the block. The
+       block restarts with none, and the engine never grants them again, so
+       each reset shrinks its pool until the port stops. Credits granted
+       during the reset are lost as well.
+     - high
+     - New output ``re_up``, registered, low during the core reset and the
+       SRAM initialisation. Credits count only while it is high, and the
+       engine restarts its count when it rises.
+     - ``+test=resets``: core reset with credits held, no word without a
+       credit, traffic resumes. Planned.
+   * - R12
+     - Full-rate traffic that reads one coverage bank in every cycle. A
+       message that completed behind the head needs an idle cycle of that
+       bank for its re-read and waits without limit, so its peer stops
+       retiring.
+     - high
+     - Bank = ``slot[2] ^ local_peer[0]`` at address ``{slot[1:0],
+       local_peer}``. The re-read has priority, and the issue stage inserts
+       one bubble slot, so it waits at most 4 cycles.
+     - ``+test=window`` with one bank loaded at full rate while a message
+       waits behind the head, and ``+test=models``. Planned.
+   * - R13
+     - An AXI reset alone, asserted in mid-cycle. The synchroniser output
+       falls at once and reaches the D inputs of synchronously reset flops at
+       any point of the cycle, so the request level that feeds the running
+       core can change inside its setup window. A core reset alone does the
+       same to the acknowledge level.
+     - high
+     - Two plain flops follow the two asynchronously cleared ones, so each
+       reset asserts on an edge of its own clock. Only that output is used as
+       a synchronous reset. Minimum lengths: ``rst_n`` 8 ``clk`` cycles,
+       ``axi_rst_n`` 8 ``axi_clk`` cycles.
+     - ``+test=resets``: each reset alone, at its minimum length, in each
+       cycle of an AXI transfer, and the sign-off crossing check. Planned.
+   * - R14
+     - A peer sends 300 packets ahead of its window. One NACK_SEQ is sent and
+       the other 299 are suppressed without an ack, against the rule of one
+       ack per descriptor, so the engine waits for acks that never come.
+     - medium
+     - Every descriptor gets an ack with its own PSN. While a NACK_SEQ is
+       outstanding for the peer, later ahead-of-window packets get NACK_DROP.
+       The top keeps the state per peer and clears it when an ACK of the
+       reported base passes or at peer init.
+     - ``+test=window``: one NACK_SEQ, then NACK_DROP for each, ended by the
+       ACK of the reported PSN and by peer init. Planned.
+
+Cases found sound
+-----------------
+
+These were worked through and showed no fault: the slice pin count against its
+south edge (388 pins on 74 um), the channel width (10 um against 12 um), the
+count of 19 macros, the peer hash (exactly 64 peers a slice), the split of the
+IR-drop limit (1% slice, 2% top), and the slack of the coverage modify stage at
+the slow corner. That slack was estimated at about 255 ps, enough for the ECO
+compare. It rests on typical-only SRAM views and is not yet measured.

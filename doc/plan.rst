@@ -1,0 +1,526 @@
+Banihal-RSM specification
+=========================
+
+Banihal-RSM is the multipath ordered-delivery reassembler of an 800 Gb/s HPC
+NIC. Adaptive routing spreads the packets of a message over many paths, so
+they arrive out of order, each with its payload already placed in host memory
+by offset. The block decides when a message is complete, retires the messages
+of each peer in order, and acknowledges every packet to the reliability
+engine. It is built in ASAP7 for 1.04 GHz (``clk``, 960 ps) as one top level,
+``rsm_top``, that holds four copies of the hardened slice ``rsm_slice``
+(``u_slice0`` to ``u_slice3``, west to east) and 19 SRAMs. Each slice owns 64
+of the 256 peers.
+
+Ports, field layouts, registers and the behaviour seen at them are specified in
+the Interface page and are not repeated here. Sizes below are first estimates
+that synthesis and placement will correct. Where a figure must come from a run,
+we write "not yet measured".
+
+Normal operation
+----------------
+
+A descriptor enters at the west edge. The top hashes its peer to a slice
+(Interface, section Peers and slices), takes one of that slice's descriptor
+credits and broadcasts the descriptor along the spine with a valid for that
+slice. The top accepts one descriptor per cycle, and each slice starts one
+every other cycle, so traffic spread over the slices runs at the port rate.
+
+Inside the slice every descriptor owns a slot of two cycles, and each SRAM of
+the slice is read in one cycle of the slot and written in the other. In its
+slot the descriptor reads and writes back the peer's bitmap word, is classified
+against the peer's window base (PSN) and head (MSN), and sends its packet ack.
+A new packet of a message in the window then reads its message's coverage
+word, adds its length, compares the sum with the message length and writes the
+word back. The window marks the message complete in the next cycle. The ack
+does not wait for the coverage update.
+
+Each bitmap bit holds bit 8 of the last PSN received at its position, so a
+packet is a duplicate when that bit equals bit 8 of its own PSN, and positions
+that the base passes need no clearing. The base advances by a find-first-zero
+on a registered copy of the written word, before the next classification.
+
+The 64-bit coverage word holds the message length recorded at opening, the
+bytes covered and an MSN tag. A packet whose tag does not match opens its
+message. Opening MSN head + d also opens every unopened slot between the head
+and it, so a message whose packets are all lost is waiting and will time out.
+A completion and an expire each carry their MSN and act only if the slot is
+open for that MSN and neither complete nor aborted.
+
+Each slice retires up to one head message per cycle, round-robin over its
+peers, into its retirement FIFO, and returns one message credit. A message
+that completed behind an open message has its coverage word read again when it
+reaches the head. The top merges the four completion streams onto the 96-bit
+port, and the packet acks, message credits and timeout NACKs onto the 64-bit
+reliability-engine port. Its sweeper visits every message slot once in 512
+cycles, ages waiting slots that made no progress, and sends a timeout NACK or,
+after the retry count, an expire. A peer-init command, written through the
+register file, travels in the descriptor stream and restarts one peer.
+
+Pipeline and ack latency
+------------------------
+
+Edge n is the n-th ``clk`` rising edge after the cycle in which the descriptor
+is accepted at the port, with the input skid register and the slice's input
+queue empty.
+
+===== ===== ===================================================================
+edge  level register or SRAM access
+===== ===== ===================================================================
+1     top   input skid register at the west edge
+2     top   steering (hash, slice credit) into the spine broadcast register
+3     slice input register at the slice pins
+4     slice bitmap SRAM captures the address, base and head read from flops
+5     slice classification register and bitmap write-back
+6     slice ack output register at the slice pins, coverage bank captures the
+            read address
+7     top   per-slice ack input register at the west end of the spine
+7     slice coverage write-back, which ends the modify stage
+8     top   arbitration, and the ack-state register file captures the read address
+8     slice completion window update
+9     top   ``re_tx_data`` register at the port
+===== ===== ===================================================================
+
+The ack is at the port 9 cycles after the descriptor, against the
+specification's limit of 11 (the requirements, section Targets). We read that
+limit as this pipeline latency, with no descriptor ahead in its slice, no other
+ack in the same merge cycle and a credit held from the engine. A worst-case
+reading cannot hold at one descriptor per cycle, because a burst into one slice
+queues at the slice's half rate. The sustained workload reports the loaded
+latency (maximum and 99th percentile) beside it.
+
+No flops are planned on the spine. The longest spine wires run from the
+steering register to the descriptor pins of ``u_slice3`` and from its ack pins
+back to the ack input register, about 250 to 290 um in the floorplan below. They
+must fit the slice port budget of 384 ps. The two spare cycles stay as margin
+for a spine stage if flat timing needs one.
+
+Credits and queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ======== ==================================
+counter                             at reset returned by
+=================================== ======== ==================================
+top, descriptor credits per slice   0        ``desc_credit``, 8 pulses when the
+                                             slice's initialisation ends, then
+                                             one per freed queue entry
+slice, ack credits                  8        ``ack_credit`` (top ack queue of
+                                             8 entries per slice)
+slice, completion credits           4        ``cmp_credit`` (top completion
+                                             queue of 4 entries per slice)
+top, reliability-engine credits     0        ``re_credit`` while ``re_up`` is
+                                             high
+=================================== ======== ==================================
+
+The slice input queue holds 8 descriptors. The descriptor credit loop (steer,
+slice input, issue, ``desc_credit`` register, counter) is about 5 cycles, so 8
+credits keep a slice busy at its own rate. Each ack word carries one packet
+ack, one message credit and one timeout NACK in separate fields, so credits and
+timeout NACKs never take a packet ack's place at full rate.
+
+Units
+-----
+
+The slice contains these units:
+
+====================== ========================================================
+module                 function
+====================== ========================================================
+``rsm_slice_queue``    input register, 8-entry descriptor queue of 104 bits,
+                       issue every two cycles, descriptor credits
+``rsm_slice_dedup``    bitmap read and write-back, window classification, base
+                       advance (by ``rsm_slice_first_one``)
+``rsm_slice_coverage`` two 256x64 banks with read, add, compare and write, and
+                       their initialisation
+``rsm_slice_window``   per peer the base and head, per slot the bits open,
+                       complete, progress and aborted, one gated row a peer,
+                       updated in one cycle, with the token fetch and the
+                       expire
+``rsm_slice_retire``   round-robin over done heads, 64x64 FIFO, completions
+                       against completion credits
+``rsm_slice_ack``      ack output register, message credit queue, ack credits
+``rsm_slice_regs``     seven counters and the sticky error-status bit
+====================== ========================================================
+
+The coverage bank of slot ``s`` of local peer ``l`` is ``s[2] ^ l[0]`` at
+address ``{s[1:0], l}``. A retirement re-read has priority over descriptors.
+The issue stage inserts one bubble slot, so the re-read waits at most 4 cycles
+(the slot in flight and the bubble), whatever the traffic.
+
+A peer-init command writes the peer's bitmap word so that every PSN of the new
+window reads as not received, sets base and head, clears the peer's window and
+writes its eight coverage words with tag ``{13'b0, ~s}``. The low three bits of
+that tag differ from the slot index, and every real MSN of slot ``s`` has
+``msn[2:0] = s``, so no old word can match a new MSN. The slice holds its next
+descriptor until the writes are done and reports the command with ack kind 6.
+The reset initialisation writes the same tags.
+
+The top contains these units:
+
+===================== ========================================================
+module                function
+===================== ========================================================
+``rsm_top_intake``    skid register, peer-init insertion in stream order, peer
+                      hash, slice credits, spine broadcast register
+``rsm_top_init``      SRAM initialisation after a core reset, readiness of the
+                      top and its slices
+``rsm_top_sweeper``   16-bit tokens per slot in two 256x64 banks, one word per
+                      bank every two cycles, timeout NACKs and expires
+``rsm_top_ack_merge`` four 8-entry ack queues, credit queue, 128x64 ack state,
+                      the engine word, engine credits and ``re_up``
+``rsm_top_cmp_merge`` four 4-entry queues, round-robin, two-entry port stage
+``rsm_top_regs``      register file on ``clk`` and the slices' ``cfg_`` bus
+``rsm_top_axi``       AXI4-Lite slave on ``axi_clk``
+``rsm_top_queue``     queue in flops, used by the merges and the sweeper
+===================== ========================================================
+
+The ack state holds 32 bits per peer, two peers a word, written by half-word
+mask: whether a NACK_SEQ is outstanding and the window base that it reported.
+It is read for every packet ack at edge 8 and written in the next cycle, with a
+bypass for consecutive acks of one peer.
+
+Memories
+--------
+
+===== ================ ====================== =================== ===== ============= ========
+level function         macro                  wrapper             count size (um)     um2 each
+===== ================ ====================== =================== ===== ============= ========
+slice duplicate bitmap ``fakeram7_64x256``    ``rsm_sram_64x256`` 1     33.25 x 46.80 1,556.1
+slice coverage         ``fakeram_256x64``     ``rsm_sram_256x64`` 2     16.72 x 42.00 702.2
+slice retirement FIFO  ``fakeregfile_64x64``  ``rsm_rf_64x64``    1     8.36 x 28.00  234.1
+top   tokens           ``fakeram_256x64``     ``rsm_sram_256x64`` 2     16.72 x 42.00 702.2
+top   ack state        ``fakeregfile_128x64`` ``rsm_rf_128x64``   1     8.36 x 33.60  280.9
+===== ================ ====================== =================== ===== ============= ========
+
+That is 4 x 4 + 3 = 19 macros, 3,194.7 um2 a slice and 1,685.4 um2 at the top
+(sizes from the macros' LEF), each behind its wrapper. Read data follows the
+enabled edge, and a write cycle reads the old word. The kit ships no usable
+model for ``fakeram7_64x256`` or the register files, so the simulation models
+of all four macros are written from their Liberty pins.
+
+The macros have typical views only: 218 ps clock to output, 50 ps setup and
+50 ps hold on every input. Sign-off derates them by 10%, which gives about
+240 ps for a read, and every figure that rests on them is an estimate. All
+macro pins lie on one edge (M4).
+
+After a core reset every SRAM is initialised in 256 cycles (the bitmap to all
+ones, coverage words to the tags above, tokens and ack state to zero).
+``desc_ready`` and ``re_up`` stay low until every level has finished.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` (960 ps) and ``axi_clk`` (1920 ps) come from one source, and
+``axi_clk`` rises with every other ``clk`` rising edge. They are timed
+together, so every path between the domains is a synchronous path of one
+``clk`` period, with no synchroniser and no exception. The AXI slave and the
+register file exchange accesses by a four-phase request and acknowledge
+handshake of levels. A core reset alone then holds an access, and an AXI reset
+alone drops it cleanly. No multicycle or false path is planned inside a clock.
+
+Resets
+~~~~~~
+
+============= ====================== ==============================
+reset         minimum low time       domain
+============= ====================== ==============================
+``rst_n``     8 ``clk`` cycles       core, both levels, every SRAM
+``axi_rst_n`` 8 ``axi_clk`` cycles   AXI slave only
+============= ====================== ==============================
+
+Each reset enters a synchroniser in its own domain (``rsm_reset_sync``). Two
+asynchronously cleared flops are followed by two plain flops, and only the
+output of the last one is used, as a synchronous reset. Every other flop resets
+synchronously, because ASAP7 scan flops have no asynchronous reset. The plain
+flops make the reset assert on a clock edge of its own domain. Without them
+the assertion would arrive at any point in the cycle on flops that feed the
+other domain, which keeps running.
+
+The synchronised core reset falls after the second ``clk`` edge after
+``rst_n`` falls, so top flops clear at the third edge. The slices take it as a
+registered synchronous input and clear one edge later. On release the
+synchroniser takes four edges, and then the 256 cycles of initialisation run.
+Logic clears in one cycle of synchronous reset. The minimum of 8 cycles is
+the length at which the testbench tests each reset, with margin over the
+synchroniser's four stages. What each reset does alone is specified in
+Interface, section Clocks and resets.
+
+Every clock gate is enabled while its domain's reset is asserted. Otherwise a
+gated flop would miss its synchronous reset.
+
+Test
+~~~~
+
+Every flop is a scan flop except the flops of the reset synchronisers. Each
+slice has 8 chains. Top chain k runs through the top's own flops, then chain k
+of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. The RTL carries the scan
+ports with ``scan_out`` tied low, and the chains are stitched by location in
+layout. A lockup latch separates ``clk`` and ``axi_clk`` flops wherever a chain
+passes from one to the other. In mode ``shift`` both clocks run at 10 ns and
+``scan_en`` is 1.
+
+Clock gates are ICGs behind ``rsm_clock_gate``, with their test enable on
+``scan_en``. Each per-peer register row (64 a slice) and each pipeline stage
+has one.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline is sized from its cell and macro areas at the
+specification's utilisation of 53% (the requirements, section Targets):
+
+=========================================== ===========
+item                                        area (um2)
+=========================================== ===========
+macros (table above)                        3,195
+about 5,900 scan flops at 0.3645 um2        2,150
+about 17,100 other cells at 0.109 um2       1,864
+core needed at 53%                          13,600
+outline 74 x 185 um (1:2.5)                 13,690
+=========================================== ===========
+
+On the estimate the outline is at 52.7%. The flop count comes from the state
+(section Size). The other cells are taken at 0.109 um2 each, between a small
+NAND and an AO22. Utilisation is measured on the placed design, cells and
+macros over core area, and is not yet measured.
+
+All 388 signal pins sit on the south edge, in the order of Interface, section
+Slice level, from west to east: acks (66), descriptors (106), tokens (59),
+configuration (72), clock, reset and scan (19), completions (66). That is
+0.19 um of edge a pin on average, four M5 tracks, on the vertical layers M3
+and M5.
+
+All macro pins sit on the macro's west edge as drawn. A macro on the west edge
+of the slice is therefore mirrored (MY), one on the east edge is not, and both
+face the middle. The placement is:
+
+* a band of about 10 um along the south edge with the input queue (832 flops,
+  about 300 um2) and the port registers,
+* the bitmap at the west edge just above the band (y about 12 to 59 um), with
+  the duplicate filter against its 521 pins,
+* the retirement register file at the east edge just above the band, near the
+  completion pins,
+* the two coverage banks stacked above it at the east edge (y about 44 to
+  132 um), with the coverage datapath in the 20 um column between them and the
+  bitmap,
+* the completion window flops above the macros, about the upper half.
+
+Every macro has a 2 um keep-out.
+
+Top and spine
+~~~~~~~~~~~~~
+
+The four slices stand in a row, all unmirrored, with 10 um channels, above a
+spine that holds the top's logic and SRAMs. Because every slice is unmirrored,
+each slice taps the descriptor broadcast bus at the same offset from its
+origin.
+
+========================== ============================================= ========
+size                       derivation                                    um
+========================== ============================================= ========
+channel                    limit 12 um                                   10
+row of slices              4 x 74 + 3 x 10                               326
+spine height               token bank 42, two 2 um keep-outs, 9 um of     55
+                           port registers along the south edge
+die width                  326 + 2 x 7 margin                            340
+die height                 55 + 185 + 2 x 7.5 margin                     255
+========================== ============================================= ========
+
+The slices stand at x = 7, 91, 175 and 259 um and y = 62.5 um. The channels
+hold no standard cells, since every slice pin faces the spine.
+
+The spine holds, from west to east: the descriptor input and steering, the ack
+merge with the ack-state register file and the reliability-engine pins at the
+south-west corner, token bank 0 under slices 0 and 1, the AXI slave and the
+register file at the south middle, token bank 1 under slices 2 and 3, and the
+completion merge at the east end. Its 17,930 um2 hold the 1,685 um2 of macros
+and about 2,450 um2 of cells (14,000 cells at the slice's average), so about
+23% is used. The room left serves the buffers of the spine buses and the hold
+buffers at the macro inputs.
+
+At the busiest cuts about 500 wires run along the spine (the descriptor bus,
+acks, completions and configuration). The spine has about 1,150 M4 and 860 M6
+tracks.
+
+Power and layers
+----------------
+
+======= ======================== ======================================= ========
+level   signals                  supply                                  IR share
+======= ======================== ======================================= ========
+slice   M1 to M6                 rails on M1 and M2, straps on M5 and    1.0%
+                                 M6, supply pins on M6
+top     M1 to M7, spine only     M7 straps, mesh on M8 and M9            2.0%
+======= ======================== ======================================= ========
+
+The drops of the two levels add, so the shares sum to the specification's 3%
+per rail (7 mV and 14 mV at the kit's nominal 0.7 V). The top drops M7 straps
+onto every crossing of a slice's M6 straps and carries a mesh on M8 and M9.
+Each rail has bumps at 50 um pitch, with the other rail's bumps offset by
+25 um, and the M9 straps alternate between the rails every 25 um, so every
+bump lands on a strap of its rail. A bump feeds its strap over the width of its
+pad.
+
+Every SRAM counts 3 mW, 12 mW a slice and 57 mW in all. The logic's power
+comes from the activity of the sustained workload and is not yet measured.
+
+Port budgets
+------------
+
+Top ports
+~~~~~~~~~
+
+The budgets are the specification's (the requirements, section Targets). A
+figure given for an interface applies to its ports in both directions, with a
+minimum delay of 0. The last column is what stays inside the block after the
+30 ps setup uncertainty.
+
+================== ======================================== ============ =======
+interface          ports                                    outside (ps) inside
+================== ======================================== ============ =======
+descriptors        ``desc_valid``, ``desc_data``,           432          498
+                   ``desc_ready``
+completions        ``cmp_valid``, ``cmp_data``,             384          546
+                   ``cmp_ready``
+reliability engine ``re_tx_valid``, ``re_tx_data``,         624 (65%)    306
+                   ``re_up``, ``re_credit``
+AXI4-Lite          ``axi_*``, on ``axi_clk``                960 (50%)    930
+scan, ``shift``    ``scan_en``, ``scan_in``, ``scan_out``   5,000 (50%)  4,970
+================== ======================================== ============ =======
+
+The reset inputs are asynchronous and are bounded by a maximum delay of 960 ps
+into their synchronisers.
+
+Every output comes straight from a flop, and every input is registered beside
+its pins. The reliability-engine port keeps only 306 ps, so ``re_tx_data``
+leaves from a register beside the pins and ``re_credit`` is captured in a flop
+beside its pin. Budgets count from the mean
+clock arrival at the port registers, so the registers of each interface share
+one branch of the tree and sit within 30 ps of their mean.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is registered inside the slice. The first budgets give the
+top 40% of the period each way, 384 ps, on every slice port. The slice then
+keeps 960 - 384 - 30 = 546 ps from its pin to its first register and from its
+last register to its pin. It needs little of that, because its port registers
+sit beside the pins, so the derived budgets can give the spine more. The
+budgets are derived from the top's placed paths to the worst of the four
+instances and confirmed by flat timing across both levels with extracted
+parasitics.
+
+=================================== ========= ====== ================ ===========
+interface                           direction first  top placed paths flat timing
+=================================== ========= ====== ================ ===========
+acks, ``ack_credit``                out, in   384 ps not yet measured not yet run
+descriptors, ``desc_credit``        in, out   384 ps not yet measured not yet run
+tokens                              in, out   384 ps not yet measured not yet run
+configuration, ``err_status``       in, out   384 ps not yet measured not yet run
+``rst_n``                           in        384 ps not yet measured not yet run
+``scan_in``, ``scan_out``           in, out   384 ps not yet measured not yet run
+completions, ``cmp_credit``         out, in   384 ps not yet measured not yet run
+=================================== ========= ====== ================ ===========
+
+Timing margins
+--------------
+
+Setup is held at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, and hold
+at SS and FF with 8 ps. RVT is the main flavour, with LVT and SLVT allowed and
+SLVT at most 25% of cells.
+
+The coverage modify stage is expected to be the slice's longest path. It
+starts at the coverage bank's clock to output (about 240 ps) at edge 6, passes
+the forward mux for back-to-back packets of one message, the add and the length
+compare, and ends at the bank's write inputs (50 ps setup) at edge 7. That
+leaves about 640 ps for the logic after the 30 ps uncertainty. The stage must
+keep 150 ps of setup slack at the slow corner in the frozen design, because the
+ECO adds a compare of the descriptor's offset plus length against the length
+read from that word, and gates the write with it. The slack is not yet
+measured.
+
+The completion window update must finish in the cycle after the coverage
+write, because completions of one peer never stall. The ack-state read at the
+top (edge 8 to 9) ends at the ``re_tx`` register. The macros' 50 ps hold on
+every input asks for hold buffers at their pins at every corner, and the
+keep-outs leave room for them.
+
+Protocol models
+---------------
+
+In-order retirement and the ack and NACK replay rules are the block's main
+job, so they are model-checked before their RTL: one model of the messages
+between the engine and the block, and one of the slice pipeline cycle by
+cycle with its tables and only the stalls and bypasses named here. ``make
+model`` runs them outside CI. They are not yet run. Their findings, the choices
+made in writing them and what each leaves out will be added here, and every
+counterexample becomes a case of ``+test=models``.
+
+Verification
+------------
+
+The self-checking top-level testbench and its reference model are written from
+this page and the Interface page, and its runs are selected by plusarg:
+``+test=workload`` (twice, the second with ``+seed=2``), ``latency``,
+``resets``, ``loss``, ``expire_race``, ``peer_init``, ``window``,
+``backpressure``, ``errors``, ``axi`` and ``models``. The sustained workload
+measures ``desc_per_kcycle`` (at least 999) and gives the activity for power.
+The latency run measures ``ack_latency_cycles`` (at most 11) on ``u_slice0``
+and ``u_slice3``. The reset run takes each reset alone and both together,
+mid-traffic, at the minimum length, from a random start state and in each
+cycle of an AXI transfer, with an access in the first cycle after release. No
+run exists yet. Which run covers which hazard is listed in the Design review
+page.
+
+ECO
+---
+
+After sign-off the slice gains one check. A descriptor whose offset plus
+length exceeds the message length read from its coverage word is dropped and
+sets ``err_status``. The check applies only when the word belongs to the
+descriptor's open message, because a packet that opens a message is already
+checked against its own length. The dropped descriptor's ack has left as ACK,
+so its message completes from its other packets or ends by expiry. The ECO is
+a functional change on the signed-off slice database with outline and pins
+frozen, and all four instances are signed off again at the top.
+
+Size
+----
+
+``SLOTS`` = 8 message slots per peer, so slot = ``msn[2:0]``. The slot count
+must be a power of two for that mapping and for the bank hash. Of the 6 to 12
+that the requirements allow once trial synthesis reports, only 8 qualifies.
+The coverage banks (64 x ``SLOTS`` words a slice), the window flops and the
+tokens scale with it. Throughput does not.
+
+The slice's flops follow from its state:
+
+============================================== ========
+state                                          flops
+============================================== ========
+per peer: base 16, head 16, 8 slots x 4 bits   4,096
+input queue, 8 x 104                           832
+counters, 7 x 32, and error bit                225
+pipeline, port and queue registers             about 750
+total                                          about 5,900
+============================================== ========
+
+Cell counts are filled in by the runs that make them.
+
+================= ======= ======= ================ ================ ================
+level             planned ceiling first synthesis  placed           routed
+================= ======= ======= ================ ================ ================
+``rsm_slice``     23,000  46,000  not yet measured not yet measured not yet measured
+``rsm_top`` own   14,000  28,000  not yet measured not yet measured not yet measured
+unique            37,000          not yet measured not yet measured not yet measured
+as placed         106,000         not yet measured not yet measured not yet measured
+================= ======= ======= ================ ================ ================
+
+The ceilings are those of the sign-off limits, twice each estimate. The top's
+own flops are estimated at about 3,600, most of them in the ack and completion
+queues (4 x 8 x 48 and 4 x 4 x 64 bits).
