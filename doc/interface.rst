@@ -263,9 +263,13 @@ duplicate and is well formed, let ``d = (msn - head) mod 2^16``:
 
 * ``d < 8``: in the window. The packet is marked received, acked ACK, and its
   length is added to its message's coverage.
-* ``d >= 2^15``: late (message already retired or expired). Marked received,
-  acked DUP, no coverage update.
+* ``d >= 2^15``: late (message already retired). Marked received, acked
+  DUP, no coverage update.
 * otherwise: MSN ahead of the window, NACK_ERR, not marked, error-status set.
+
+``d`` is taken against the head when the packet is judged. A packet of a
+message that has expired but not yet retired is in the window: it is acked
+ACK and its bytes are counted, and the message still retires as expired.
 
 A malformed descriptor inside the window is NACK_ERR, not marked, and sets
 error-status. A duplicate or out-of-window PSN is judged on its PSN alone:
@@ -273,8 +277,8 @@ such a descriptor is never NACK_ERR.
 
 A message is opened by its first accepted packet, which records ``msg_len``.
 The ``msg_len`` of later packets is not compared with it. Covered bytes that
-pass ``msg_len`` without equalling it never complete the message, which then
-ends by expiry.
+pass ``msg_len`` without equalling it (compared modulo 2^24) never complete
+the message, which then ends by expiry.
 Opening MSN ``head + d`` also opens every unopened slot between the head and
 it, so that a message whose packets are all lost can time out. A message
 completes when its covered bytes equal the ``msg_len`` recorded at opening.
@@ -313,7 +317,9 @@ entered the stream. In its slot the peer gets the new
 received packets, no outstanding NACK_SEQ and coverage that matches no MSN.
 Descriptors of that peer accepted before the command are judged on the old
 state, those after it on the new. Messages still in the window are dropped
-without completion or credit.
+without completion or credit, except one that retires before the command
+reaches the window (within 3 cycles of its arrival in the slice), which still
+gives its completion and credit.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -332,6 +338,10 @@ Where requests meet
        cycle the completion wins. Either way one completion and one credit
    * - peer init and descriptors of that peer in flight
      - stream order, as above
+   * - a descriptor error and an ``ERR_STATUS`` clear in one cycle
+     - the bit stays set
+   * - an expire whose slot differs from ``msn[2:0]``
+     - ignored
    * - AXI read of a counter and its update in one cycle
      - the read returns the value before or after the update (order free)
    * - AXI write and read pending together
@@ -567,7 +577,7 @@ Slice registers (``cfg_addr``):
      - meaning
    * - 0
      - ``DESC``
-     - descriptors processed
+     - descriptors processed, not counting peer-init commands
    * - 1
      - ``ACKS``
      - ACK sent
