@@ -1,0 +1,67 @@
+{
+  "top": "rsm_slice",
+  "files": [
+    "rtl/common/rsm_clock_gate.sv",
+    "rtl/common/rsm_sram_64x256.sv",
+    "rtl/common/rsm_sram_256x64.sv",
+    "rtl/common/rsm_rf_64x64.sv",
+    "rtl/slice/rsm_slice_first_one.sv",
+    "rtl/slice/rsm_slice_queue.sv",
+    "rtl/slice/rsm_slice_dedup.sv",
+    "rtl/slice/rsm_slice_ack.sv",
+    "rtl/slice/rsm_slice_coverage.sv",
+    "rtl/slice/rsm_slice_window.sv",
+    "rtl/slice/rsm_slice_retire.sv",
+    "rtl/slice/rsm_slice_regs.sv",
+    "rtl/slice/rsm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.96, "target_ns": 0.96}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rsm_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/common/rsm_reset_sync.sv",
+      "rtl/common/rsm_rf_128x64.sv",
+      "rtl/top/rsm_top_queue.sv",
+      "rtl/top/rsm_top_intake.sv",
+      "rtl/top/rsm_top_init.sv",
+      "rtl/top/rsm_top_sweeper.sv",
+      "rtl/top/rsm_top_ack_merge.sv",
+      "rtl/top/rsm_top_cmp_merge.sv",
+      "rtl/top/rsm_top_regs.sv",
+      "rtl/top/rsm_top_axi.sv",
+      "rtl/top/rsm_top.sv",
+      "tb/rsm_bench_pkg.sv",
+      "tb/rsm_ref_model.sv",
+      "tb/rsm_sender.sv",
+      "tb/rsm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=loss",
+      "+test=expire_race",
+      "+test=peer_init",
+      "+test=window",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=axi",
+      "+test=models",
+      "+test=workload +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rsm_ref_model.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rsm_slice.func.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
