@@ -1,0 +1,284 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DEFAULT_GOAL = ci
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+LEVEL ?= rsm_slice
+LEVELS = rsm_slice rsm_top
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python
+
+include tools/flow.mk
+
+json = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
+json_value = $(shell python3 -c "import json; print(json.load(open('$(1)'))$(2))")
+
+# DESIGN
+DESIGN_rsm_slice = designs/rsm_slice.json
+DESIGN_rsm_top = design.json
+RTL_rsm_slice := $(call json,$(DESIGN_rsm_slice),['files'])
+RTL_rsm_top := $(call json,$(DESIGN_rsm_top),['files'])
+BLACKBOXES_rsm_slice =
+BLACKBOXES_rsm_top = rsm_slice
+CLOCKS_rsm_slice = clk
+CLOCKS_rsm_top = clk axi_clk
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its inputs, which is rewritten only when a sum changes, so an edit that leaves
+# every input as it was reruns nothing.
+# $(call stamp,FILES,TEXT)
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+# $(call synth_rules,LEVEL)
+define synth_rules
+$(BUILD)/$(1)/synth.sum: FORCE
+	$$(call stamp,$(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/flow.mk,$$(TOOL_VERSIONS) $(CELL_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	$$(call synthesize,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# LAYOUT
+# Each stage reads the database of the one before it in the same build folder.
+STAGES = floorplan scan_replace power_grid global_place scan_stitch place cts route finish
+DB_floorplan = 1_floorplan
+DB_scan_replace = 2_scan_replace
+DB_power_grid = 3_power_grid
+DB_global_place = 4_global_place
+DB_scan_stitch = 5_scan_stitch
+DB_place = 6_place
+DB_cts = 7_cts
+DB_route = 8_route
+DB_finish = final
+INPUT_floorplan = synth.v
+INPUT_scan_replace = $(DB_floorplan).odb
+INPUT_power_grid = $(DB_scan_replace).odb
+INPUT_global_place = $(DB_power_grid).odb
+INPUT_scan_stitch = $(DB_global_place).odb
+INPUT_place = $(DB_scan_stitch).odb
+INPUT_cts = $(DB_place).odb
+INPUT_route = $(DB_cts).odb
+INPUT_finish = $(DB_route).odb
+
+# What a stage writes besides its database
+OUTPUTS_finish = $(DB_finish).def $(1).gds $(1).v $(1).spef
+
+# The top places the hardened slice from the views that the slice's own layout writes, and merges its GDS.
+SLICE_VIEWS = $(BUILD)/rsm_slice/rsm_slice.lef $(BUILD)/rsm_slice/rsm_slice.slow.lib $(BUILD)/rsm_slice/rsm_slice.fast.lib
+VIEWS_rsm_slice =
+VIEWS_rsm_top = $(SLICE_VIEWS)
+EXTRA_rsm_slice_finish = flow/merge_gds.py
+EXTRA_rsm_top_finish = flow/merge_gds.py $(BUILD)/rsm_slice/rsm_slice.gds
+
+# $(call stage_rules,LEVEL,STAGE)
+define stage_rules
+$(BUILD)/$(1)/$(DB_$(2)).sum: $(BUILD)/$(1)/$(INPUT_$(2)) $(VIEWS_$(1)) $(EXTRA_$(1)_$(2)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(INPUT_$(2)) flow/$(2).tcl flow/settings.tcl $(wildcard flow/measures.tcl) \
+	  constraints/$(1).func.sdc $(VIEWS_$(1)) $(EXTRA_$(1)_$(2)),$$(TOOL_VERSIONS) THREADS=$$(THREADS))
+
+$(BUILD)/$(1)/$(DB_$(2)).odb $(addprefix $(BUILD)/$(1)/,$(call OUTPUTS_$(2),$(1))) &: $(BUILD)/$(1)/$(DB_$(2)).sum
+	$$(call layout_stage,$(1),$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+.PHONY: $(STAGES)
+$(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$$(LEVEL)/$(DB_$(stage)).odb))
+
+# TIMING AND ABSTRACT VIEWS
+# Each corner's view is written in a session of its own, from the finished slice.
+VIEW_STAGE ?= $(DB_finish)
+
+$(BUILD)/rsm_slice/views.sum: $(BUILD)/rsm_slice/$(VIEW_STAGE).odb FORCE
+	$(call stamp,$< flow/views.tcl flow/settings.tcl constraints/rsm_slice.func.sdc,$(TOOL_VERSIONS))
+
+$(BUILD)/rsm_slice/rsm_slice.slow.lib $(BUILD)/rsm_slice/rsm_slice.lef &: $(BUILD)/rsm_slice/views.sum
+	$(call layout_script,rsm_slice,flow/views.tcl,views_slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
+
+$(BUILD)/rsm_slice/rsm_slice.fast.lib: $(BUILD)/rsm_slice/views.sum
+	$(call layout_script,rsm_slice,flow/views.tcl,views_fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+
+# Sign-off times the top at the typical corner too; the layout needs only the slow and fast views.
+$(BUILD)/rsm_slice/rsm_slice.typical.lib: $(BUILD)/rsm_slice/views.sum
+	$(call layout_script,rsm_slice,flow/views.tcl,views_typical,CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS) $(BUILD)/rsm_slice/rsm_slice.typical.lib
+
+# PICTURE
+.PHONY: picture
+picture: $(BUILD)/$(LEVEL)/$(DB_finish).def
+	mkdir -p $(BUILD)/$(LEVEL)/logs
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(DB_finish) \
+	  openroad -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$(LEVEL)/logs/picture.log 2>&1
+
+# A placed stage as DEF for sign-off's early run, and as a netlist without scan outputs for equivalence.
+$(BUILD)/%.def $(BUILD)/%.eq.v: $(BUILD)/%.odb scripts/export_stage.tcl
+	$(call layout_script,$(firstword $(subst /, ,$*)),scripts/export_stage.tcl,export_$(notdir $*),\
+	  STAGE_DB=$(BUILD)/$*.odb STAGE_DEF=$(BUILD)/$*.def STAGE_NETLIST=$(BUILD)/$*.eq.v)
+
+# Placement check, held to every global placement
+.PHONY: check-place
+check-place: $(BUILD)/$(LEVEL)/$(DB_global_place).odb
+	$(call layout_script,$(LEVEL),scripts/check_placement.tcl,check_placement,STAGE_DB=$<)
+
+.PHONY: check-floorplan
+CHECK_STAGE ?= place
+check-floorplan: $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
+	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,check_floorplan,STAGE_DB=$<)
+
+# EQUIVALENCE
+# The last placed netlist against the RTL, in functional mode.
+EQ_STAGE ?= place
+
+.PHONY: eqcheck
+eqcheck: $(BUILD)/$(LEVEL)/$(DB_$(EQ_STAGE)).eq.v $(BUILD)/$(LEVEL)/synth.v
+	$(call eq_reference,$(LEVEL))
+	$(call eq_job,$(LEVEL),$(CLOCKS_$(LEVEL)),$<)
+	$(call eq_run,$(LEVEL))
+
+# SIMULATION
+BENCH_TOP := $(call json_value,$(DESIGN_rsm_top),['bench']['top'])
+BENCH_FILES := $(call json,$(DESIGN_rsm_top),['bench']['files'])
+BENCH_INC := $(call json,$(DESIGN_rsm_top),['bench']['inc'])
+MACRO_MODELS = $(wildcard macros/*.sv)
+SIM_DIR = $(BUILD)/sim
+PERIOD_NS = 0.96
+
+.PHONY: sim sim-verilator sim-poppy
+sim: sim-verilator sim-poppy
+
+$(SIM_DIR)/files.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(filter-out %.svh,$(SIM_SOURCES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_DIR)/runs.txt: $(DESIGN_rsm_top)
+	mkdir -p $(SIM_DIR)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['bench']['plusargs']))" > $@
+
+SIM_SOURCES = $(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t_R.sv $(RTL_rsm_top) $(BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(BENCH_INC)))
+
+$(SIM_DIR)/sources.sum: FORCE
+	$(call stamp,$(SIM_SOURCES),$(shell verilator --version))
+
+$(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	  --Mdir $(SIM_DIR)/verilator \
+	  -o bench -f $< > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
+
+# A run passes when its last line, the simulator's closing report aside, is BENCH PASS and it printed no BENCH FAIL.
+define bench_verdict
+	if grep -q "BENCH FAIL" $(1) || [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "FAIL $(2)"; failed=1; else echo "pass $(2)"; fi
+endef
+
+sim-verilator: $(SIM_DIR)/verilator/bench $(SIM_DIR)/runs.txt
+	failed=0; index=0; \
+	while read -r plusargs; do \
+	  index=$$((index + 1)); log=$(SIM_DIR)/verilator_$$index.log; \
+	  $(SIM_DIR)/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  $(call bench_verdict,$$log,verilator $$plusargs); \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
+
+sim-poppy: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+	failed=0; index=0; \
+	while read -r plusargs; do \
+	  index=$$((index + 1)); log=$(SIM_DIR)/poppy_$$index.log; \
+	  $(call simulate,$(SIM_DIR)/files.f,$$plusargs +period_ns=$(PERIOD_NS),$$log) || true; \
+	  $(call bench_verdict,$$log,poppy $$plusargs); \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
+
+# MODEL CHECKING
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+.PHONY: model
+model:
+	echo "formal/model.mk is missing" >&2; exit 1
+endif
+
+# SIGN-OFF
+SIGNOFF = signoff run -j $(THREADS)
+
+# The early run of a placed level reads its stitched global placement; a level that is not placed yet, its netlist.
+EARLY_rsm_slice ?= $(BUILD)/rsm_slice/$(DB_scan_stitch).def
+EARLY_rsm_top ?= $(BUILD)/rsm_top/synth.v
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_$(level))))
+$(addprefix early-,$(LEVELS)):
+	$(SIGNOFF) signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/$(@:early-%=%).early
+
+.PHONY: lock signoff-checks
+lock:
+	signoff lock
+
+# The checks that need only the sources, for each level in a folder of its own. Mutants join them once every
+# run of the testbench passes.
+CI_CHECKS ?= lock,design,bench
+signoff-checks:
+	status=0; \
+	$(SIGNOFF) signoff/rsm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rsm_slice.ci || status=1; \
+	$(SIGNOFF) signoff/rsm_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rsm_top.ci || status=1; \
+	exit $$status
+
+# Flat timing of the top with both levels' netlists and parasitics, in each mode
+.PHONY: flat-timing
+flat-timing: $(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_slice/$(DB_finish).odb
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func)
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift)
+
+# The whole sign-off run of one level
+.PHONY: $(addprefix whole-,$(LEVELS))
+$(addprefix whole-,$(LEVELS)):
+	$(SIGNOFF) signoff/$(@:whole-%=%).toml
+
+# Every level from the sources to GDS, then the sign-off command and the own checks. A failing step does not
+# stop the others, and any failure fails the target.
+SIGNOFF_STEPS = whole-rsm_slice whole-rsm_top \
+  'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
+  'eqcheck LEVEL=rsm_slice EQ_STAGE=finish' 'eqcheck LEVEL=rsm_top EQ_STAGE=finish' \
+  flat-timing sim
+
+.PHONY: signoff
+signoff: lock
+	$(MAKE) --no-print-directory finish LEVEL=rsm_slice
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory finish LEVEL=rsm_top
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
+	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+# The checks of the sources at both levels, the slice flow through its stitched global placement with the
+# placement check, equivalence of that netlist with the RTL, the early sign-off runs and the floorplan check.
+# Every step runs, and any failure fails the target.
+CI_STEPS = signoff-checks 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
+  'eqcheck LEVEL=rsm_slice EQ_STAGE=scan_stitch' early 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
+
+.PHONY: ci
+ci:
+	failed=""; \
+	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
+	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/rsm_slice $(BUILD)/rsm_top $(BUILD)/sim $(BUILD)/signoff
