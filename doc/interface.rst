@@ -148,7 +148,8 @@ full.
      - meaning
    * - [2:0]
      - ``ack_kind``
-     - packet ack: 0 none, 1 ACK, 2 DUP, 3 NACK_SEQ, 4 NACK_DROP, 5 NACK_ERR
+     - packet ack: 0 none, 1 ACK, 2 DUP, 3 NACK_SEQ, 4 NACK_DROP, 5 NACK_ERR,
+       6 INIT_DONE
    * - [10:3]
      - ``ack_peer``
      - peer of the acknowledged descriptor
@@ -188,14 +189,18 @@ Packet ack kinds:
   later.
 * NACK_ERR: the descriptor was malformed, or its MSN is ahead of the message
   window. It was dropped and the slice's error-status bit is set.
+* INIT_DONE: a peer-init command has taken effect in its slice. ``ack_psn``
+  holds the new base. Messages of the peer that were still in the window are
+  gone without completion or credit, so the engine restarts the peer's message
+  credits and acks from this word on.
 
 The outstanding NACK_SEQ of a peer ends when a packet with the PSN that was the
-window base at the time of the NACK_SEQ is accepted (ACK), or when the peer is
-initialised.
+window base at the time of the NACK_SEQ is acknowledged ACK or DUP (a late
+packet of an expired message is acked DUP), or when the peer is initialised.
 
 Every descriptor gets exactly one packet ack, except one whose ack has not
 left when a core reset reaches the block, which gets none. A peer-init command
-gets none. The bits of an empty field are zero. The block holds up to 65,535
+gets one INIT_DONE. The bits of an empty field are zero. The block holds up to 65,535
 unused engine credits, and further credits are lost.
 
 Completion (``cmp_data``)
@@ -338,6 +343,10 @@ Where requests meet
        cycle the completion wins. Either way one completion and one credit
    * - peer init and descriptors of that peer in flight
      - stream order, as above
+   * - peer init and an expire fetched before it
+     - the top drops every expire for that peer from the cycle its init
+       command is steered until its INIT_DONE, so no expire of the old
+       connection reaches a message of the new one
    * - a descriptor error and an ``ERR_STATUS`` clear in one cycle
      - the bit stays set
    * - an expire whose slot differs from ``msn[2:0]``
@@ -559,10 +568,10 @@ reserved bits were set, [103] peer-init command. A peer-init command carries
 the new base in ``psn`` and the new head in ``msn``.
 
 Slice ack (``ack_data``): [2:0] kind (0 none, 1 ACK, 2 DUP, 3 NACK_SEQ, 5
-NACK_ERR, 6 peer-init done), [8:3] local peer, [24:9] own PSN, [40:25] window
-base after this descriptor, [41] credit valid, [47:42] credit local peer,
-[63:48] zero. The top turns NACK_SEQ into NACK_DROP where one is outstanding,
-and sends no packet ack for kind 6.
+NACK_ERR, 6 INIT_DONE), [8:3] local peer, [24:9] own PSN (the new base for
+INIT_DONE), [40:25] window base after this descriptor, [41] credit valid,
+[47:42] credit local peer, [63:48] zero. The top turns NACK_SEQ into NACK_DROP
+where one is outstanding.
 
 Slice completion (``cmp_data``): [5:0] local peer, [21:6] ``msn``, [45:22]
 ``msg_len``, [47:46] status, [63:48] timestamp.

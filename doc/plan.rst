@@ -457,9 +457,30 @@ In-order retirement and the ack and NACK replay rules are the block's main
 job, so they are model-checked before their RTL: one model of the messages
 between the engine and the block, and one of the slice pipeline cycle by
 cycle with its tables and only the stalls and bypasses named here. ``make
-model`` runs them outside CI. They are not yet run. Their findings, the choices
-made in writing them and what each leaves out will be added here, and every
-counterexample becomes a case of ``+test=models``.
+model`` runs them outside CI, each under five minutes. The Protocol models
+page gives what each covers and leaves out, the choices made in writing them,
+their runs and their counterexamples, each of which becomes a case of
+``+test=models``.
+
+The message model found three faults in the first interface, and the
+Interface page now carries their fixes:
+
+* A peer init gave the engine no marker between the credits of the old
+  connection and the new one, so it could hold one credit more than there are
+  slots. The slice's INIT_DONE ack now reaches the engine.
+* A NACK_SEQ whose base PSN later arrived as a late packet (acked DUP) stayed
+  outstanding for good. A DUP of that PSN now ends it too.
+* An expire fetched before a peer init could abort a message of the new
+  connection with the same MSN. The top now drops the peer's expires between
+  steering its init and its INIT_DONE.
+
+A fourth finding stays open with low severity. A coverage word whose slot
+expires without a packet 8,192 times in a row keeps its tag, so the MSN 65,536
+later could match it and complete on bytes it never received. At the shortest
+timeout that takes about 8.4 million cycles.
+
+The pipeline model found no fault in the planned pipeline. It shows that a
+retirement re-read waits at most 5 cycles with the issue bubble.
 
 Verification
 ------------
