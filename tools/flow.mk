@@ -52,6 +52,14 @@ define simulate
 	poppy sim --threads 1 --seed 1 --timescale 1ns/1ps --top $(BENCH_TOP) -f $(1) $(2) > $(3) 2>&1
 endef
 
+# $(call simulate_cells,TOP,FILES,PLUSARGS,LOG,DEFINES)
+# Netlists and the benches of the own checks, in four states with the kit's cell models, whose timing blocks
+# are left out.
+define simulate_cells
+	poppy sim --threads 1 --seed 1 --timescale 1ns/1ps -nospecify $(addprefix +define+,$(5)) --top $(1) $(2) $(3) \
+	  > $(4) 2>&1 || { tail -20 $(4); echo "the simulator stopped on $(1), see $(4)" >&2; exit 1; }
+endef
+
 # EQUIVALENCE
 # The checker refuses inputs reached through a link and inputs in its working folder, so it runs in the real
 # build folder with its inputs one level down.
