@@ -266,6 +266,113 @@ signoff: lock
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
 	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
 
+# OWN SIGN-OFF CHECKS
+# Scan shift through every chain, four-state outputs after reset, and the targets that the sign-off command
+# does not measure. Each has a bad case that must fail it.
+CHECK_DIR = $(BUILD)/checks
+CELL_MODELS = $(CHECK_DIR)/cells.v
+FINAL_NETLIST_rsm_slice = $(BUILD)/rsm_slice/rsm_slice.v
+FINAL_NETLIST_rsm_top = $(BUILD)/rsm_slice/rsm_slice.v $(BUILD)/rsm_top/rsm_top.v
+SYNTH_NETLIST_rsm_slice = $(BUILD)/rsm_slice/synth.v
+SYNTH_NETLIST_rsm_top = $(BUILD)/rsm_slice/synth.v $(BUILD)/rsm_top/synth.v
+
+$(CELL_MODELS): scripts/cell_models.py FORCE
+	python3 scripts/cell_models.py --out $@
+
+# $(call expect_failure,MAKE_ARGUMENTS,VERDICT,OUTPUT)
+define expect_failure
+	if $(MAKE) --no-print-directory $(1) > $(3) 2>&1; then cat $(3); echo "the bad case passed: $(1)" >&2; exit 1; fi
+	grep "$(2)" $(3) || { cat $(3); echo "the bad case failed without the verdict $(2)" >&2; exit 1; }
+endef
+
+# Scan shift
+SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/$(LEVEL).v
+SCAN_SLICE_NETLIST ?= $(if $(filter rsm_top,$(LEVEL)),$(BUILD)/rsm_slice/rsm_slice.v)
+SCAN_LOG ?= $(CHECK_DIR)/scan_shift_$(LEVEL).log
+scan_netlists = --netlist $(SCAN_NETLIST) $(addprefix --slice-netlist ,$(SCAN_SLICE_NETLIST))
+
+.PHONY: scan-shift check-scan-shift check-scan-shift-fails
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_SLICE_NETLIST)
+	python3 scripts/scan_shift.py cycles $(scan_netlists) > $(SCAN_LOG).cycles
+	$(call simulate_cells,scan_shift_$(LEVEL:rsm_%=%)_tb,scripts/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(SCAN_SLICE_NETLIST) $(SCAN_NETLIST),+cycles=$$(cat $(SCAN_LOG).cycles),$(SCAN_LOG))
+	python3 scripts/scan_shift.py judge --level $(LEVEL) $(scan_netlists) --log $(SCAN_LOG)
+
+check-scan-shift:
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_slice
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_top
+
+check-scan-shift-fails: $(FINAL_NETLIST_rsm_top)
+	mkdir -p $(CHECK_DIR)/bad
+	python3 tests/cases/check_scan_shift/break_chain.py --mode swap --netlist $(BUILD)/rsm_slice/rsm_slice.v --out $(CHECK_DIR)/bad/rsm_slice.v
+	$(call expect_failure,scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(CHECK_DIR)/bad/rsm_slice.v \
+	  SCAN_LOG=$(CHECK_DIR)/bad/scan_shift_rsm_slice.log,SCAN SHIFT FAILED,$(CHECK_DIR)/bad/scan_shift_rsm_slice.out)
+	python3 tests/cases/check_scan_shift/break_chain.py --mode cut --netlist $(BUILD)/rsm_top/rsm_top.v --out $(CHECK_DIR)/bad/rsm_top.v
+	$(call expect_failure,scan-shift LEVEL=rsm_top SCAN_NETLIST=$(CHECK_DIR)/bad/rsm_top.v \
+	  SCAN_LOG=$(CHECK_DIR)/bad/scan_shift_rsm_top.log,SCAN SHIFT FAILED,$(CHECK_DIR)/bad/scan_shift_rsm_top.out)
+
+# Four-state outputs after reset, on the RTL, the synthesized and the final netlist
+XPROP_VIEW ?= rtl
+XPROP_FILES_rtl = $(RTL_$(LEVEL))
+XPROP_FILES_synth = $(SYNTH_NETLIST_$(LEVEL))
+XPROP_FILES_final = $(FINAL_NETLIST_$(LEVEL))
+XPROP_CASE ?=
+XPROP_DEFINES ?=
+XPROP_LOG ?= $(CHECK_DIR)/xprop_$(LEVEL)_$(XPROP_VIEW).log
+
+.PHONY: xprop check-xprop check-xprop-fails
+xprop: $(CELL_MODELS) $(XPROP_FILES_$(XPROP_VIEW))
+	$(call simulate_cells,xprop_$(LEVEL:rsm_%=%)_tb,scripts/xprop_tb.sv $(XPROP_CASE) $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(XPROP_FILES_$(XPROP_VIEW)),,$(XPROP_LOG),$(XPROP_DEFINES))
+	grep "^XPROP" $(XPROP_LOG)
+	[ "$$(grep '^XPROP' $(XPROP_LOG) | tail -1 | cut -d: -f1)" = "XPROP PASSED" ]
+
+check-xprop:
+	failed=0; \
+	for level in $(LEVELS); do for view in rtl synth final; do \
+	  $(MAKE) --no-print-directory xprop LEVEL=$$level XPROP_VIEW=$$view || failed=1; \
+	done; done; \
+	exit $$failed
+
+check-xprop-fails: $(SYNTH_NETLIST_rsm_slice)
+	mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,xprop LEVEL=rsm_slice XPROP_VIEW=rtl XPROP_CASE=tests/cases/check_xprop/rsm_slice_stale.sv \
+	  XPROP_DEFINES=XPROP_SLICE=rsm_slice_stale XPROP_LOG=$(CHECK_DIR)/bad/xprop_rtl.log,XPROP FAILED,$(CHECK_DIR)/bad/xprop_rtl.out)
+	$(call expect_failure,xprop LEVEL=rsm_slice XPROP_VIEW=synth XPROP_CASE=tests/cases/check_xprop/rsm_slice_stale.sv \
+	  XPROP_DEFINES=XPROP_SLICE=rsm_slice_stale XPROP_LOG=$(CHECK_DIR)/bad/xprop_synth.log,XPROP FAILED,$(CHECK_DIR)/bad/xprop_synth.out)
+
+# Targets: slice utilisation, channels, SLVT share and clock insertion, from the final databases. The top reads
+# the slice's report for the slices' own insertion, so the slice runs first.
+TARGETS_DB ?= $(BUILD)/$(LEVEL)/$(DB_finish).odb
+TARGETS_VARIABLES ?=
+TARGETS_LOG ?= check_targets
+
+.PHONY: targets check-targets check-targets-fails
+targets: $(TARGETS_DB)
+	$(call layout_script,$(LEVEL),scripts/check_targets.tcl,$(TARGETS_LOG),STAGE_DB=$(TARGETS_DB) $(TARGETS_VARIABLES))
+	cat $(or $(TARGETS_DIR),$(BUILD)/$(LEVEL))/targets.rpt
+
+check-targets:
+	status=0; \
+	$(MAKE) --no-print-directory targets LEVEL=rsm_slice || status=1; \
+	$(MAKE) --no-print-directory targets LEVEL=rsm_top || status=1; \
+	exit $$status
+
+check-targets-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_top/$(DB_finish).odb
+	$(call layout_script,rsm_slice,tests/cases/check_targets/bad_targets.tcl,bad_targets,\
+	  STAGE_DB=$(BUILD)/rsm_slice/$(DB_finish).odb PLACE_REPORT=$(BUILD)/rsm_slice/$(DB_place).rpt BAD_DIR=$(CHECK_DIR)/bad/rsm_slice)
+	$(call expect_failure,targets LEVEL=rsm_slice TARGETS_DB=$(CHECK_DIR)/bad/rsm_slice/final.odb TARGETS_DIR=$(CHECK_DIR)/bad/rsm_slice TARGETS_LOG=check_targets_bad \
+	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_slice SPEF=$(BUILD)/rsm_slice/rsm_slice.spef",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_slice.out)
+	grep "FAIL slvt" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
+	grep "FAIL utilisation" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
+	$(call layout_script,rsm_top,tests/cases/check_targets/bad_targets.tcl,bad_targets,\
+	  STAGE_DB=$(BUILD)/rsm_top/$(DB_finish).odb BAD_DIR=$(CHECK_DIR)/bad/rsm_top)
+	$(call expect_failure,targets LEVEL=rsm_top TARGETS_DB=$(CHECK_DIR)/bad/rsm_top/final.odb TARGETS_DIR=$(CHECK_DIR)/bad/rsm_top TARGETS_LOG=check_targets_bad \
+	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_top SPEF=$(BUILD)/rsm_top/rsm_top.spef SLICE_DIR=$(BUILD)/rsm_slice",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_top.out)
+	grep "FAIL channels" $(CHECK_DIR)/bad/rsm_top/targets.rpt
+
+SIGNOFF_STEPS += check-scan-shift check-xprop check-targets
+
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the slice flow through its stitched global placement with the
 # placement check, equivalence of that netlist with the RTL, the early sign-off runs and the floorplan check.

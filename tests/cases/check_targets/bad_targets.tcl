@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
+
+# A final database that misses each target of its level: at the slice every third cell turns SLVT and the
+# placement report claims 56.5%, at the top u_slice3 moves 4 um east, which widens its channel to over 12 um.
+set stage_db $::env(STAGE_DB)
+set bad_dir $::env(BAD_DIR)
+require_file $stage_db
+read_db $stage_db
+set block [ord::get_db_block]
+file mkdir $bad_dir
+
+if {$level eq "rsm_slice"} {
+  set index 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t)_R$} $name -> base] || [string match FILLER* $name] || [string match TAPCELL* $name]} continue
+    if {[incr index] % 3} continue
+    set slvt [[ord::get_db] findMaster ${base}_SL]
+    if {$slvt ne "NULL"} {
+      $inst swapMaster $slvt
+      incr swapped
+    }
+  }
+  puts "bad_targets: $swapped cells made SLVT"
+
+  set channel [open $::env(PLACE_REPORT)]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^utilisation_pct\s+[\d.]+} $text {utilisation_pct 56.50} text]} {
+    error "no utilisation_pct line in $::env(PLACE_REPORT)"
+  }
+  set channel [open [file join $bad_dir 6_place.rpt] w]
+  puts -nonewline $channel $text
+  close $channel
+} else {
+  set slice [$block findInst u_slice3]
+  if {$slice eq "NULL"} {
+    error "no u_slice3"
+  }
+  lassign [$slice getLocation] x y
+  $slice setPlacementStatus PLACED
+  $slice setLocation [expr {$x + [ord::microns_to_dbu 4.0]}] $y
+  puts "bad_targets: u_slice3 moved 4 um east"
+}
+write_db [file join $bad_dir final.odb]
