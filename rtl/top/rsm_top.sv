@@ -255,6 +255,14 @@ module rsm_top (
   logic [15:0] command_base;
   logic [15:0] command_head;
   logic        command_take;
+  logic        init_done;
+  logic [1:0]  init_done_slice;
+  logic [5:0]  init_done_peer;
+  logic        init_flight;
+  logic [1:0]  init_slice;
+  logic [5:0]  init_peer;
+  logic        init_end;
+  logic        init_guard;
 
   rsm_top_intake u_intake (
     .clk               (clk),
@@ -271,6 +279,14 @@ module rsm_top (
     .command_base      (command_base),
     .command_head      (command_head),
     .command_take      (command_take),
+    .init_done         (init_done),
+    .init_done_slice   (init_done_slice),
+    .init_done_peer    (init_done_peer),
+    .init_flight       (init_flight),
+    .init_slice        (init_slice),
+    .init_peer         (init_peer),
+    .init_end          (init_end),
+    .init_guard        (init_guard),
     .slice_desc_credit (slice_desc_credit),
     .slice_credit      (slice_credit),
     .spine_valid       (spine_valid),
@@ -296,6 +312,11 @@ module rsm_top (
     .enable           (sweep_enable),
     .timeout          (timeout),
     .retries          (retries),
+    .init_flight      (init_flight),
+    .init_slice       (init_slice),
+    .init_peer        (init_peer),
+    .init_done        (init_end),
+    .init_guard       (init_guard),
     .tok_req_valid    (tok_req_valid),
     .tok_req_addr     (tok_req_addr),
     .tok_rsp_valid    (tok_rsp_valid),
@@ -333,7 +354,10 @@ module rsm_top (
     .re_credit        (re_credit),
     .re_tx_valid      (re_tx_valid),
     .re_tx_data       (re_tx_data),
-    .tmo_sent         (tmo_sent)
+    .tmo_sent         (tmo_sent),
+    .init_done        (init_done),
+    .init_done_slice  (init_done_slice),
+    .init_done_peer   (init_done_peer)
   );
 
   // COMPLETION MERGE

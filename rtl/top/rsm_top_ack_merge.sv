@@ -21,10 +21,15 @@ module rsm_top_ack_merge (
   input  logic        re_credit,
   output logic        re_tx_valid,
   output logic [63:0] re_tx_data,
-  output logic        tmo_sent
+  output logic        tmo_sent,
+
+  output logic        init_done,         // a slice reported a peer init as done
+  output logic [1:0]  init_done_slice,
+  output logic [5:0]  init_done_peer     // local peer
 );
 
   localparam logic [2:0] KIND_ACK       = 3'd1;
+  localparam logic [2:0] KIND_DUP       = 3'd2;
   localparam logic [2:0] KIND_NACK_SEQ  = 3'd3;
   localparam logic [2:0] KIND_NACK_DROP = 3'd4;
   localparam logic [2:0] KIND_INIT      = 3'd6;
@@ -36,7 +41,7 @@ module rsm_top_ack_merge (
   endfunction
 
   function automatic logic packet_kind(input logic [2:0] kind);
-    return (kind != 3'd0) && (kind != 3'd6) && (kind != 3'd7);
+    return (kind != 3'd0) && (kind != 3'd7);
   endfunction
 
   // Round-robin pick among four requests, starting after the last grant.
@@ -106,6 +111,8 @@ module rsm_top_ack_merge (
   logic [3:0][7:0]            credit_candidate;
   logic [3:0]                 ack_grant;
   logic [3:0]                 credit_grant;
+  logic [3:0]                 init_seen;
+  logic [3:0][5:0]            init_seen_peer;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic                 in_valid;
@@ -156,8 +163,31 @@ module rsm_top_ack_merge (
     assign in_credit = in_valid && in_data[41];
     assign in_entry  = {in_data[2:0], global_peer(in_data[8:3], 2'(s)), in_data[24:9], in_data[40:25]};
 
+    assign init_seen[s]      = in_valid && (in_data[2:0] == KIND_INIT);
+    assign init_seen_peer[s] = in_data[8:3];
+
+    // A peer-init done report must not pass a message credit that the slice sent before
+    // it, because the engine restarts its credit count at that word. The credits ahead of it
+    // are counted when it comes in, and it waits until they have gone.
+    logic [3:0] credits_ahead;
+    logic       init_head;
+    logic       init_wait;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits_ahead <= '0;
+      end else if (init_seen[s]) begin
+        credits_ahead <= credit_count + {3'd0, in_credit} - {3'd0, credit_grant[s]};
+      end else if (credit_grant[s] && (credits_ahead != '0)) begin
+        credits_ahead <= credits_ahead - 4'd1;
+      end
+    end
+
+    assign init_head = (ack_candidate[s][42:40] == KIND_INIT);
+    assign init_wait = ack_head_valid ? (credits_ahead != '0) : ((credit_count != '0) || in_credit);
+
     // An ack that finds its queue empty is offered straight from the input register.
-    assign ack_request[s]   = ack_head_valid || in_ack;
+    assign ack_request[s]   = (ack_head_valid || in_ack) && !(init_head && init_wait);
     assign ack_candidate[s] = ack_head_valid ? ack_head : in_entry;
     assign ack_packet[s]    = packet_kind(ack_candidate[s][42:40]);
     assign ack_pop          = ack_grant[s] && ack_head_valid;
@@ -238,8 +268,23 @@ module rsm_top_ack_merge (
     end
   end
 
-  // A peer-init acknowledgement alone makes no word and takes no engine credit.
   assign word_load = ((ack_grant & ack_packet) != '0) || credit_any || tmo_any;
+
+  // PEER-INIT DONE
+  // The intake lets one peer init into the slices at a time, so at most one slice
+  // reports one in a cycle.
+  always_comb begin
+    init_done       = 1'b0;
+    init_done_slice = '0;
+    init_done_peer  = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (init_seen[s]) begin
+        init_done       = 1'b1;
+        init_done_slice = 2'(s);
+        init_done_peer  = init_seen_peer[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -366,7 +411,7 @@ module rsm_top_ack_merge (
           state_next = {1'b1, merge_base};
         end
       end
-      KIND_ACK: begin
+      KIND_ACK, KIND_DUP: begin
         if (state_now[16] && (state_now[15:0] == merge_psn)) begin
           state_next = '0;
         end

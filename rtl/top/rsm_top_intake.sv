@@ -17,6 +17,15 @@ module rsm_top_intake (
   input  logic [15:0]  command_head,
   output logic         command_take,
 
+  input  logic         init_done,        // a slice reported the peer init as done
+  input  logic [1:0]   init_done_slice,
+  input  logic [5:0]   init_done_peer,
+  output logic         init_flight,      // a steered peer init has not been reported done
+  output logic [1:0]   init_slice,
+  output logic [5:0]   init_peer,
+  output logic         init_end,         // its done report is in
+  input  logic         init_guard,       // the sweeper may still hold expires of that init
+
   input  logic [3:0]   slice_desc_credit,
   output logic [3:0]   slice_credit,     // registered desc_credit
   output logic [3:0]   spine_valid,
@@ -67,9 +76,11 @@ module rsm_top_intake (
                           command_peer[7:2]};
 
   // The command goes in only while the port is closed, so every descriptor taken before
-  // the register write is ahead of it and every later one behind it.
+  // the register write is ahead of it and every later one behind it. It also waits for
+  // the done report of the one before and for the sweeper to let go of it, so one
+  // register pair names the peer whose expires are dropped.
   assign accept   = desc_valid && desc_ready;
-  assign insert   = command_pending && !desc_ready && !skid_valid && all_up;
+  assign insert   = command_pending && !desc_ready && !skid_valid && all_up && !init_flight && !init_guard;
   assign in_valid = accept || insert;
   assign in_entry = insert ? command_entry : port_entry;
 
@@ -159,6 +170,40 @@ module rsm_top_intake (
         credit_count[s] <= count_next;
         credit_ok[s]    <= (count_next != '0);
       end
+    end
+  end
+
+  // PEER INIT IN FLIGHT
+  logic init_steer;
+  logic init_clk;
+
+  assign init_steer = steer && main_entry[103];
+  assign init_end   = init_flight && init_done && (init_done_slice == init_slice) && (init_done_peer == init_peer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_flight <= 1'b0;
+    end else if (init_steer) begin
+      init_flight <= 1'b1;
+    end else if (init_end) begin
+      init_flight <= 1'b0;
+    end
+  end
+
+  rsm_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_steer || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (!rst_n) begin
+      init_slice <= '0;
+      init_peer  <= '0;
+    end else begin
+      init_slice <= main_slice;
+      init_peer  <= main_entry[5:0];
     end
   end
 

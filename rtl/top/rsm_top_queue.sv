@@ -65,7 +65,7 @@ module rsm_top_queue #(
 
   // CHECKS
   // Senders are held back by credits, so a push into a full queue is a credit fault.
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != DEPTH[POINTER:0]) || pop);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count != DEPTH[POINTER:0]) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

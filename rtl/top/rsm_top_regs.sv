@@ -327,4 +327,11 @@ module rsm_top_regs (
     end
   end
 
+  // CHECKS
+  // A slice answers a register read in the second cycle after the read is on its pins.
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     $past(cfg_valid[s] && !cfg_write, 2) |-> cfg_rvalid[s]);
+  end
+
 endmodule

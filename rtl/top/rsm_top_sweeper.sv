@@ -8,6 +8,11 @@ module rsm_top_sweeper (
   input  logic        enable,
   input  logic [7:0]  timeout,
   input  logic [3:0]  retries,
+  input  logic        init_flight,
+  input  logic [1:0]  init_slice,
+  input  logic [5:0]  init_peer,
+  input  logic        init_done,         // the done report of that init is in
+  output logic        init_guard,        // expires fetched before it may still be queued
 
   output logic [3:0]  tok_req_valid,
   output logic [6:0]  tok_req_addr,
@@ -290,6 +295,7 @@ module rsm_top_sweeper (
   logic [3:0]  expires_left;
   logic [3:0]  nack_pick;
   logic [3:0]  expire_pick;
+  logic        expire_send;
   logic        tmo_load;
 
   assign {record_slice, record_peer, record_half, record_head, record_nacks, record_expires} = record;
@@ -299,6 +305,37 @@ module rsm_top_sweeper (
   assign tmo_load     = (nacks_left != '0) && (!tmo_valid || tmo_take);
   assign nack_pick    = tmo_load ? lowest(nacks_left) : 4'd0;
   assign expire_pick  = lowest(expires_left);
+
+  // An expire of a peer whose init is between steering and its done report may have been
+  // fetched from the old connection, so it is dropped. Its token is already clear. The same
+  // holds for every record that was queued, or answered up to four cycles after the done
+  // report, which the stale count follows down the queue.
+  logic [2:0] tail;
+  logic [3:0] stale;
+  logic       stale_head;
+
+  assign stale_head   = init_flight || (stale != '0);
+  assign init_guard   = (tail != '0) || (stale != '0);
+  assign expire_send  = (expire_pick != '0)
+                        && !(stale_head && (record_slice == init_slice) && (record_peer == init_peer));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail  <= '0;
+      stale <= '0;
+    end else begin
+      if (init_done) begin
+        tail  <= 3'd4;
+        stale <= queue_count + 4'(record_push) - 4'(record_pop);
+      end else begin
+        if (tail != '0) begin
+          tail <= tail - 3'd1;
+        end
+        stale <= stale + 4'(record_push && (tail != '0)) - 4'(record_pop && (stale != '0));
+      end
+    end
+  end
+
   assign record_pop   = record_valid && ((nacks_left & ~nack_pick) == '0)
                                      && ((expires_left & ~expire_pick) == '0);
 
@@ -323,9 +360,9 @@ module rsm_top_sweeper (
         tmo_valid <= 1'b0;
       end
       for (int s = 0; s < 4; s++) begin
-        tok_exp_valid[s] <= (expire_pick != '0) && (record_slice == 2'(s));
+        tok_exp_valid[s] <= expire_send && (record_slice == 2'(s));
       end
-      expire_issued <= (expire_pick != '0);
+      expire_issued <= expire_send;
     end
   end
 
@@ -351,7 +388,7 @@ module rsm_top_sweeper (
 
   rsm_clock_gate u_expire_gate (
     .clk         (clk),
-    .enable      ((expire_pick != '0) || !rst_n),
+    .enable      (expire_send || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (expire_clk)
   );
@@ -370,8 +407,9 @@ module rsm_top_sweeper (
 
   // CHECKS
   // The word and the fetch answer meet only if the slice answers in exactly two cycles.
-  assert property (@(posedge clk) disable iff (!rst_n) stage3.valid |-> tok_rsp_valid[stage3.slice]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   stage3.valid |-> tok_rsp_valid[stage3.slice]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(stage2.valid && result_valid && (stage2.slice[1] == result_bank)));
 
 endmodule
