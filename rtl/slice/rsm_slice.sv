@@ -26,7 +26,10 @@ module rsm_slice (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  // The scan inputs reach their chains when these are stitched in layout.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]   scan_out,
   output logic         cmp_valid,
   output logic [63:0]  cmp_data,
@@ -188,6 +191,8 @@ module rsm_slice (
   logic [15:0] event_msn;
   logic        event_complete;
   logic [23:0] event_msg_len;
+  logic        init_next;
+  logic [5:0]  init_next_peer;
 
   rsm_slice_coverage u_coverage (
     .clk             (clk),
@@ -208,6 +213,8 @@ module rsm_slice (
     .reread_done     (reread_done),
     .reread_msg_len  (reread_msg_len),
     .writer_busy     (writer_busy),
+    .init_next       (init_next),
+    .init_next_peer  (init_next_peer),
     .commit_valid    (commit_valid),
     .commit_peer     (commit_peer),
     .commit_slot     (commit_msn[2:0]),
@@ -282,6 +289,8 @@ module rsm_slice (
     .event_msn      (event_msn),
     .event_complete (event_complete),
     .event_msg_len  (event_msg_len),
+    .init_next      (init_next),
+    .init_next_peer (init_next_peer),
     .reread_valid   (reread_valid),
     .reread_addr    (reread_addr),
     .reread_hold    (reread_hold),

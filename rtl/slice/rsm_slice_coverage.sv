@@ -22,6 +22,8 @@ module rsm_slice_coverage (
   output logic [1:0][23:0] reread_msg_len,
 
   output logic         writer_busy,
+  output logic         init_next,       // peer init in the modify stage, an event at the next edge
+  output logic [5:0]   init_next_peer,
 
   input  logic         commit_valid,
   input  logic [5:0]   commit_peer,
@@ -58,7 +60,9 @@ module rsm_slice_coverage (
     span_kept = (valid & (retired_peer == peer)) ? (span & ~(8'd1 << retired_slot)) : span;
   endfunction
 
-  assign request_bank = request_msn[2] ^ request_peer[0];
+  assign request_bank   = request_msn[2] ^ request_peer[0];
+  assign init_next      = s3_init_q;
+  assign init_next_peer = s3_peer_q;
 
   rsm_clock_gate u_s3_gate (
     .clk         (clk),
@@ -98,7 +102,8 @@ module rsm_slice_coverage (
   end
 
   // MODIFY
-  // Each bank writes back the word that it read, modified.
+  // Each bank builds its next word from its own read data in every cycle, written or not, so that
+  // synthesis cannot share one datapath between the banks behind a multiplexer.
   logic [63:0] bank_rdata [2];
   logic [63:0] new_word [2];
   logic [1:0]  tag_match;
@@ -111,27 +116,110 @@ module rsm_slice_coverage (
   for (genvar b = 0; b < 2; b++) begin : g_modify
     logic [15:0] old_tag;
     logic [23:0] old_covered;
-    logic [23:0] sum;
-    logic [23:0] carry_free;
-    logic [22:0] carry_next;
+    logic        carry_high;
+    logic [23:1] carry_into;
+    logic [23:1] sum_if_none;
+    logic [23:1] sum_if_carry;
+    logic [23:0] covered_field;
+    logic [23:0] needed_carry;
+    logic [22:0] made_carry;
+    logic [23:0] arriving_carry;
     logic        sum_equal;
 
     assign old_tag        = bank_rdata[b][63:48];
     assign old_covered    = bank_rdata[b][47:24];
     assign old_msg_len[b] = bank_rdata[b][23:0];
-    assign tag_match[b]   = (old_tag == s3_msn_q);
-    assign sum            = old_covered + addend;
 
+    // ADD
+    // Kogge-Stone carry tree over the low 16 bits and an increment of the high 8. The bits that each
+    // level computes are kept as nets, so that synthesis cannot fold the tree into a slower chain
+    // where it sees slack.
+    (* keep *) logic [15:0] g0;
+    (* keep *) logic [15:0] p0;
+    (* keep *) logic [15:1] g1_merged;
+    (* keep *) logic [15:2] p1;
+    (* keep *) logic [15:2] g2_merged;
+    (* keep *) logic [15:4] p2;
+    (* keep *) logic [15:4] g3_merged;
+    (* keep *) logic [15:8] p3;
+    (* keep *) logic [15:8] g4_merged;
+    (* keep *) logic [6:1]  ones1_merged;
+    (* keep *) logic [6:2]  ones2_merged;
+    (* keep *) logic [6:4]  ones3_merged;
+    logic [15:0] g1;
+    logic [15:0] g2;
+    logic [15:0] g3;
+    logic [15:0] g4;
+    logic [6:0]  ones1;
+    logic [6:0]  ones2;
+    logic [6:0]  ones3;
+
+    assign g0        = old_covered[15:0] & s3_length_q;
+    assign p0        = old_covered[15:0] ^ s3_length_q;
+    assign g1_merged = g0[15:1] | (p0[15:1] & g0[14:0]);
+    assign p1        = p0[15:2] & p0[14:1];
+    assign g1        = {g1_merged, g0[0]};
+    assign g2_merged = g1[15:2] | (p1 & g1[13:0]);
+    assign p2        = p1[15:4] & p1[13:2];
+    assign g2        = {g2_merged, g1[1:0]};
+    assign g3_merged = g2[15:4] | (p2 & g2[11:0]);
+    assign p3        = p2[15:8] & p2[11:4];
+    assign g3        = {g3_merged, g2[3:0]};
+    assign g4_merged = g3[15:8] | (p3 & g3[7:0]);
+    assign g4        = {g4_merged, g3[7:0]};
+
+    // Bit j of ones3 is set when covered bits 16 to 16 + j are all ones.
+    assign ones1_merged = old_covered[22:17] & old_covered[21:16];
+    assign ones1        = {ones1_merged, old_covered[16]};
+    assign ones2_merged = ones1[6:2] & ones1[4:0];
+    assign ones2        = {ones2_merged, ones1[1:0]};
+    assign ones3_merged = ones2[6:4] & ones2[2:0];
+    assign ones3        = {ones3_merged, ones2[3:0]};
+
+    assign carry_high = g4[15];
+    assign carry_into = {{8{carry_high}}, g4[14:0]};
+
+    // Each bit above bit 0 is prepared for both values of its carry, tag choice included, so that
+    // the carry selects last.
+    (* keep *) logic [23:1] covered_if_carry;
+    (* keep *) logic [23:1] covered_if_none;
+
+    assign sum_if_none  = {old_covered[23:16], p0[15:1]};
+    assign sum_if_carry = {old_covered[23:16] ^ {ones3, 1'b1}, ~p0[15:1]};
+
+    assign covered_if_carry = tag_match[b] ? sum_if_carry : addend[23:1];
+    assign covered_if_none  = tag_match[b] ? sum_if_none : addend[23:1];
+    assign covered_field    = {(carry_into & covered_if_carry) | (~carry_into & covered_if_none),
+                               tag_match[b] ? p0[0] : addend[0]};
+
+    // TAG COMPARE
+    (* keep *) logic [3:0] tag_nibble_equal;
+
+    for (genvar k = 0; k < 4; k++) begin : g_tag
+      assign tag_nibble_equal[k] = (old_tag[4*k +: 4] == s3_msn_q[4*k +: 4]);
+    end
+
+    assign tag_match[b] = &tag_nibble_equal;
+
+    // COMPLETION COMPARE
     // Equality of covered + length with the message length without a carry chain:
     // bit i of the sum matches exactly when the carry into it equals a ^ b ^ c.
-    assign carry_free = old_covered ^ addend ^ old_msg_len[b];
-    assign carry_next = (old_covered[22:0] & addend[22:0])
-                      | ((old_covered[22:0] | addend[22:0]) & ~old_msg_len[b][22:0]);
-    assign sum_equal  = (carry_free == {carry_next, 1'b0});
+    (* keep *) logic [5:0] length_group_equal;
 
+    assign needed_carry   = old_covered ^ addend ^ old_msg_len[b];
+    assign made_carry     = (old_covered[22:0] & addend[22:0])
+                          | ((old_covered[22:0] | addend[22:0]) & ~old_msg_len[b][22:0]);
+    assign arriving_carry = {made_carry, 1'b0};
+
+    for (genvar k = 0; k < 6; k++) begin : g_length
+      assign length_group_equal[k] = (needed_carry[4*k +: 4] == arriving_carry[4*k +: 4]);
+    end
+
+    assign sum_equal = &length_group_equal;
+
+    // A matching word keeps its tag, which equals the packet's MSN, so only two fields need a choice.
     assign complete[b] = tag_match[b] ? sum_equal : s3_single_q;
-    assign new_word[b] = tag_match[b] ? {old_tag, sum, old_msg_len[b]}
-                                      : {s3_msn_q, addend, s3_msg_len_q};
+    assign new_word[b] = {s3_msn_q, covered_field, tag_match[b] ? old_msg_len[b] : s3_msg_len_q};
   end
 
   // PEER INIT WRITER
@@ -177,6 +265,7 @@ module rsm_slice_coverage (
     logic [63:0] wdata;
     logic [2:0]  init_slot;
     logic [2:0]  peer_slot;
+    logic [15:0] init_tag;
 
     assign read_here    = request_valid & (request_bank == 1'(b));
     assign write_here   = s3_valid_q & (s3_bank_q == 1'(b));
@@ -185,21 +274,20 @@ module rsm_slice_coverage (
     // Unused words carry a tag whose low bits differ from their slot, so no MSN matches them.
     assign init_slot = {1'(b) ^ init_addr[0], init_addr[7:6]};
     assign peer_slot = {1'(b) ^ write_peer[0], write_step};
+    assign init_tag  = {13'd0, init_active ? ~init_slot : ~peer_slot};
+
+    assign wdata = (init_active | writing_init) ? {init_tag, 48'd0} : new_word[b];
 
     always_comb begin
       enable = 1'b1;
       write  = 1'b1;
       addr   = '0;
-      wdata  = '0;
       if (init_active) begin
-        addr  = init_addr;
-        wdata = {13'd0, ~init_slot, 48'd0};
+        addr = init_addr;
       end else if (writing_init) begin
-        addr  = {write_step, write_peer};
-        wdata = {13'd0, ~peer_slot, 48'd0};
+        addr = {write_step, write_peer};
       end else if (write_here) begin
-        addr  = {s3_msn_q[1:0], s3_peer_q};
-        wdata = new_word[b];
+        addr = {s3_msn_q[1:0], s3_peer_q};
       end else if (read_here) begin
         write = 1'b0;
         addr  = {request_msn[1:0], request_peer};

@@ -263,47 +263,88 @@ module rsm_slice_dedup (
 
   // BASE ADVANCE
   // First position at or above the base that is not received, else the first one after the lap.
-  logic [255:0] not_received;
-  logic [255:0] below_old_base;
-  logic [255:0] expected_old;
-  logic         found_high;
-  logic         found_any;
-  logic [7:0]   index_high;
-  logic [7:0]   index_any;
+  // The word is searched in 16 groups of 16. Only the base's own group needs a mask by position,
+  // since every other group lies wholly above the base, where a received position holds the lap bit
+  // of the base, or wholly below it, where it holds the next lap's.
+  logic         lap;
+  logic [3:0]   base_group;
+  logic [3:0]   base_offset;
+  logic [15:0]  group_below;          // group wholly below the base
+  logic [15:0]  group_above;          // group wholly above the base
+  logic [15:0]  offset_below;         // position of the base's group below the base
+  logic [15:0][15:0] group_missing;   // not received, by the lap of the group as a whole
+  logic [15:0]  group_found;
+  logic [15:0][3:0] group_first;
+  logic [15:0]  base_missing;
+  logic [15:0]  missing_high;
+  logic [15:0]  missing_low;
+  logic [15:0]  above_found;
+  logic [15:0]  below_found;
+  logic [3:0]   above_group;
+  logic [3:0]   below_group;
+  logic [3:0]   far_index;
   logic [15:0]  next_base;
 
+  function automatic logic [3:0] lowest_one(input logic [15:0] value);
+    lowest_one = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (value[i]) begin
+        lowest_one = 4'(i);
+      end
+    end
+  endfunction
+
+  assign lap         = s2_base_q[8];
+  assign base_group  = s2_base_q[7:4];
+  assign base_offset = s2_base_q[3:0];
+
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      below_old_base[i] = (8'(i) < s2_base_q[7:0]);
+    for (int i = 0; i < 16; i++) begin
+      group_below[i]  = (4'(i) < base_group);
+      group_above[i]  = (4'(i) > base_group);
+      offset_below[i] = (4'(i) < base_offset);
     end
   end
 
-  // A position below the base's low byte belongs to the next lap of 256.
-  assign expected_old = {256{s2_base_q[8]}} ^ below_old_base;
-  assign not_received = s2_word_q ^ expected_old;
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_missing[g] = s2_word_q[16*g +: 16] ^ {16{lap ^ group_below[g]}};
+      group_found[g]   = |group_missing[g];
+      group_first[g]   = lowest_one(group_missing[g]);
+    end
+  end
 
-  // After a peer init no position is received: each bit differs from the lap bit of the new base.
-  assign init_word = ~expected_old;
-
-  rsm_slice_first_one #(.GROUPS(16)) u_first_high (
-    .bits  (not_received & ~below_old_base),
-    .found (found_high),
-    .index (index_high)
-  );
-
-  rsm_slice_first_one #(.GROUPS(16)) u_first_any (
-    .bits  (not_received),
-    .found (found_any),
-    .index (index_any)
-  );
+  // Below the base a received position holds the other lap bit, so there the sense is inverted.
+  assign base_missing = group_missing[base_group];
+  assign missing_high = base_missing & ~offset_below;
+  assign missing_low  = ~base_missing & offset_below;
+  assign above_found  = group_found & group_above;
+  assign below_found  = group_found & group_below;
+  assign above_group  = lowest_one(above_found);
+  assign below_group  = lowest_one(below_found);
+  assign far_index    = group_first[(|above_found) ? above_group : below_group];
 
   always_comb begin
-    if (found_high) begin
-      next_base = {s2_base_q[15:8], index_high};
-    end else if (found_any) begin
-      next_base = {s2_base_q[15:8] + 8'd1, index_any};
+    if (|missing_high) begin
+      next_base = {s2_base_q[15:8], base_group, lowest_one(missing_high)};
+    end else if (|above_found) begin
+      next_base = {s2_base_q[15:8], above_group, far_index};
+    end else if (|below_found) begin
+      next_base = {s2_base_q[15:8] + 8'd1, below_group, far_index};
+    end else if (|missing_low) begin
+      next_base = {s2_base_q[15:8] + 8'd1, base_group, lowest_one(missing_low)};
     end else begin
       next_base = {s2_base_q[15:8] + 8'd1, s2_base_q[7:0]};
+    end
+  end
+
+  // After a peer init no position is received: each bit differs from what a received one would
+  // hold for the new base.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      for (int j = 0; j < 16; j++) begin
+        init_word[16*g + j] = (4'(g) == base_group) ? ~(lap ^ offset_below[j]) : ~(lap ^ group_below[g]);
+      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Slice input register, eight-entry descriptor queue and descriptor credits.
+// Descriptor input register and queue, eight places in all, and descriptor credits.
 module rsm_slice_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,12 +14,15 @@ module rsm_slice_queue (
   output logic [103:0] issue_desc
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 7;
 
   // INPUT REGISTER
+  // The input register is the eighth place of the queue: it keeps its descriptor while the seven
+  // entries are full. The credits ensure that nothing arrives then.
   logic         in_valid_q;
   logic [103:0] in_data_q;
   logic         in_clk;
+  logic         in_taken;
 
   rsm_clock_gate u_in_gate (
     .clk         (clk),
@@ -32,7 +35,7 @@ module rsm_slice_queue (
     if (!rst_n) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= desc_valid;
+      in_valid_q <= desc_valid | (in_valid_q & ~in_taken);
     end
   end
 
@@ -48,16 +51,24 @@ module rsm_slice_queue (
   logic [DEPTH-1:0][103:0] entry_q;
   logic [2:0]              write_ptr_q;
   logic [2:0]              read_ptr_q;
-  logic [3:0]              count_q;
+  logic [2:0]              count_q;
+  logic [103:0]            head_entry;
   logic                    queue_empty;
+  logic                    bypass;
   logic                    pop;
   logic                    push;
 
-  assign queue_empty = (count_q == 4'd0);
+  assign queue_empty = (count_q == 3'd0);
   assign issue_valid = issue_ready & (~queue_empty | in_valid_q);
-  assign issue_desc  = queue_empty ? in_data_q : entry_q[read_ptr_q];
+  assign issue_desc  = queue_empty ? in_data_q : head_entry;
+  assign bypass      = issue_valid & queue_empty;
   assign pop         = issue_valid & ~queue_empty;
-  assign push        = in_valid_q & ~(issue_valid & queue_empty);
+  assign push        = in_valid_q & ~bypass & ((count_q != 3'(DEPTH)) | pop);
+  assign in_taken    = bypass | push;
+
+  function automatic logic [2:0] next_place(input logic [2:0] place);
+    next_place = (place == 3'(DEPTH - 1)) ? 3'd0 : place + 3'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,12 +77,12 @@ module rsm_slice_queue (
       count_q     <= '0;
     end else begin
       if (push) begin
-        write_ptr_q <= write_ptr_q + 3'd1;
+        write_ptr_q <= next_place(write_ptr_q);
       end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 3'd1;
+        read_ptr_q <= next_place(read_ptr_q);
       end
-      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      count_q <= count_q + {2'd0, push} - {2'd0, pop};
     end
   end
 
@@ -94,6 +105,17 @@ module rsm_slice_queue (
 
     assign entry_q[k] = data_q;
   end
+
+  always_comb begin
+    head_entry = entry_q[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_ptr_q == 3'(k)) begin
+        head_entry = entry_q[k];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) desc_valid |-> !in_valid_q | in_taken);
 
   // DESCRIPTOR CREDITS
   // Eight credits leave after initialisation, then one for each descriptor issued.

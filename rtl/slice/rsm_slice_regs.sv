@@ -6,7 +6,10 @@ module rsm_slice_regs (
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [3:0]  cfg_addr,
+  // Only bit 0 of a write is read, as the clear of the error status.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] cfg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] cfg_rdata,
   output logic        cfg_rvalid,
   output logic        err_status,
@@ -88,9 +91,15 @@ module rsm_slice_regs (
       cfg_rvalid <= valid_q & ~write_q;
       if (valid_q & ~write_q) begin
         case (addr_q)
-          4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6: cfg_rdata <= count_q[addr_q[2:0]];
-          4'd7:                                     cfg_rdata <= {31'd0, err_status};
-          default:                                  cfg_rdata <= '0;
+          4'd0:    cfg_rdata <= count_q[0];
+          4'd1:    cfg_rdata <= count_q[1];
+          4'd2:    cfg_rdata <= count_q[2];
+          4'd3:    cfg_rdata <= count_q[3];
+          4'd4:    cfg_rdata <= count_q[4];
+          4'd5:    cfg_rdata <= count_q[5];
+          4'd6:    cfg_rdata <= count_q[6];
+          4'd7:    cfg_rdata <= {31'd0, err_status};
+          default: cfg_rdata <= '0;
         endcase
       end
     end

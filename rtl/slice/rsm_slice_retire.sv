@@ -20,6 +20,8 @@ module rsm_slice_retire (
   input  logic [15:0] event_msn,
   input  logic        event_complete,
   input  logic [23:0] event_msg_len,
+  input  logic        init_next,         // a peer init reaches the window rows at the next edge
+  input  logic [5:0]  init_next_peer,
 
   output logic [1:0]       reread_valid,     // one re-read slot for each coverage bank
   output logic [1:0][7:0]  reread_addr,
@@ -125,6 +127,7 @@ module rsm_slice_retire (
   logic [1:0]  held_to_slot;
   logic        init_of_grant;
   logic        fifo_space;
+  logic        init_clash;
   logic        room;
 
   assign retire_peer     = held_peer_q;
@@ -134,7 +137,7 @@ module rsm_slice_retire (
   assign held_cancel_now = held_cancel_q | (event_valid & event_init & (event_peer == held_peer_q));
   assign last_hit        = last_valid_q & (last_peer_q == held_peer_q) & (last_msn_q == held_msn);
   assign init_of_grant   = event_valid & event_init & (event_peer == grant);
-  assign room            = fifo_space & credit_space;
+  assign room            = fifo_space & credit_space & ~init_clash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,6 +219,14 @@ module rsm_slice_retire (
   end
 
   assign reread_hold    = |slot_waiting;
+
+  // A commit of another peer waits one cycle while a peer init reaches the window, whose rows
+  // take the head of both from one bus. The init's own peer may commit, and the init wins there.
+  logic [5:0] next_peer;
+
+  assign next_peer  = slot_ready[0] ? slot_peer_q[0] :
+                      slot_ready[1] ? slot_peer_q[1] : held_peer_q;
+  assign init_clash = init_next & (next_peer != init_next_peer);
   assign slot_commit[0] = slot_ready[0] & room;
   assign slot_commit[1] = slot_ready[1] & room & ~slot_ready[0];
   assign held_commit    = held_valid_q & ~held_cancel_now & (held_aborted | last_hit) & room

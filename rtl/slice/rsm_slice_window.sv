@@ -56,13 +56,16 @@ module rsm_slice_window (
 
   // ROW WRITE BUSES
   // Every row takes its reset value from these shared buses, which are held at zero during
-  // reset, so the row registers need no reset gate of their own.
-  logic [15:0] commit_next_head;
-  logic [15:0] init_head;
+  // reset, so the row registers need no reset gate of their own. One head bus serves both the
+  // peer init and the retirement, because retirement holds back a commit of any other peer in
+  // the cycle in which a peer init reaches the rows.
+  logic        init_event;
+  logic [15:0] head_write_value;
   logic [15:0] base_write_value;
 
-  assign commit_next_head = rst_n ? (commit_msn + 16'd1) : 16'd0;
-  assign init_head        = rst_n ? event_msn : 16'd0;
+  assign init_event       = event_valid & event_init;
+  assign head_write_value = !rst_n     ? 16'd0 :
+                            init_event ? event_msn : (commit_msn + 16'd1);
   assign base_write_value = rst_n ? base_value : 16'd0;
 
   // READ PORTS
@@ -207,14 +210,18 @@ module rsm_slice_window (
       .gated_clk   (slot_clk)
     );
 
+    // Retirement leaves the progress bit as it is, so a slot that saw a packet since the last
+    // visit is rearmed there even if a later message has taken it since. A peer init sets every
+    // bit, so the first visit after it rearms the tokens of the peer.
     always_ff @(posedge slot_clk) begin
       row_state_q    <= row_state_next;
-      row_progress_q <= ((row_progress_q & ~(hit_fetch ? fetch_mask : 8'd0))
-                         | (hit_event ? event_slot : 8'd0)) & keep;
+      row_progress_q <= !rst_n   ? 8'd0 :
+                        hit_init ? 8'hff :
+                        (row_progress_q & ~(hit_fetch ? fetch_mask : 8'd0)) | (hit_event ? event_slot : 8'd0);
     end
 
     always_ff @(posedge head_clk) begin
-      row_head_q <= hit_init ? init_head : commit_next_head;
+      row_head_q <= head_write_value;
     end
 
     always_ff @(posedge base_clk) begin
@@ -226,6 +233,10 @@ module rsm_slice_window (
     assign state_q[p]    = row_state_q;
     assign progress_q[p] = row_progress_q;
   end
+
+  // The shared head bus carries one value in each cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   init_event & commit_valid |-> commit_peer == event_peer);
 
   // FETCH RESPONSE
   logic [7:0] fetch_waiting_all;
