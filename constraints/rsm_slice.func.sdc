@@ -60,3 +60,10 @@ set_input_delay {*}$core -max 384 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 384 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# COVERAGE MODIFY STAGE
+# The later length check adds a compare on this stage, so its paths keep 150 ps of the period free.
+set coverage_banks [get_cells {u_coverage.g_bank[*].u_bank.u_macro}]
+set_max_delay 810 -from $coverage_banks -to $coverage_banks
+# The completion event that the stage registers takes the same compare.
+set_max_delay 810 -from $coverage_banks -to [get_cells {u_coverage.event_*}]
