@@ -301,8 +301,9 @@ Loss detection
 ~~~~~~~~~~~~~~
 
 A sweeper visits every slot of every peer once in 512 cycles. A slot is
-waiting when it is open, not complete and not expired. A waiting slot that saw
-no new packet since the last visit ages by one. Any other slot is rearmed (age
+waiting when it is open, not complete and not expired. A waiting slot ages by
+one if, since the last visit, it received no new packet (a packet of a message
+that has since retired from the slot counts) and its peer was not initialised. Any other slot is rearmed (age
 and retry count cleared). When the age reaches ``TIMEOUT``, the block expires
 the message if its retry count already equals ``RETRIES``, and otherwise sends
 a timeout NACK (peer, MSN), counts a retry and restarts the age. A message
@@ -317,7 +318,8 @@ Peer initialisation
 A write to ``PEER_INIT`` queues a command that enters the descriptor stream
 behind every descriptor already accepted. It takes ``PEER_INIT_ARG`` as it was
 at the write, and ``desc_ready`` is low from the write until the command has
-entered the stream. In its slot the peer gets the new
+entered the stream. A command enters the stream only after the INIT_DONE of
+the one before it. In its slot the peer gets the new
 ``base`` and ``head`` from ``PEER_INIT_ARG``, an empty message window, no
 received packets, no outstanding NACK_SEQ and coverage that matches no MSN.
 Descriptors of that peer accepted before the command are judged on the old
@@ -528,7 +530,9 @@ edge in the order of the table, west to east.
      - out
      - 1, 4, 4, 16
      - fetch answer, on the pins in the second cycle after the cycle in which
-       the request is on the pins
+       the request is on the pins. A progress bit is set by a packet of its
+       slot and by a peer init, kept through retirement, and cleared by the
+       fetch
    * - ``tok_exp_valid``, ``tok_exp_peer``, ``tok_exp_slot``, ``tok_exp_msn``
      - in
      - 1, 6, 3, 16
