@@ -111,7 +111,7 @@ top, reliability-engine credits     0        ``re_credit`` while ``re_up`` is
                                              high
 =================================== ======== ==================================
 
-The slice input queue holds 8 descriptors. The descriptor credit loop (steer,
+The slice input queue holds 8 descriptors (7 entries and the input register). The descriptor credit loop (steer,
 slice input, issue, ``desc_credit`` register, counter) is about 5 cycles, so 8
 credits keep a slice busy at its own rate. Each ack word carries one packet
 ack, one message credit and one timeout NACK in separate fields, so credits and
@@ -125,26 +125,27 @@ The slice contains these units:
 ====================== ========================================================
 module                 function
 ====================== ========================================================
-``rsm_slice_queue``    input register, 8-entry descriptor queue of 104 bits,
-                       issue every two cycles, descriptor credits
+``rsm_slice_queue``    input register and a 7-entry descriptor queue of 104
+                       bits, issue every two cycles, descriptor credits
 ``rsm_slice_dedup``    bitmap read and write-back, window classification, base
-                       advance (by ``rsm_slice_first_one``)
+                       advance by a search in 16 groups of 16
 ``rsm_slice_coverage`` two 256x64 banks with read, add, compare and write, and
                        their initialisation
 ``rsm_slice_window``   per peer the base and head, per slot the bits open,
                        complete, progress and aborted, one gated row a peer,
                        updated in one cycle, with the token fetch and the
                        expire
-``rsm_slice_retire``   round-robin over done heads, 64x64 FIFO, completions
-                       against completion credits
+``rsm_slice_retire``   round-robin over done heads (``rsm_slice_first_one``),
+                       64x64 FIFO, completions against completion credits
 ``rsm_slice_ack``      ack output register, message credit queue, ack credits
 ``rsm_slice_regs``     seven counters and the sticky error-status bit
 ====================== ========================================================
 
 The coverage bank of slot ``s`` of local peer ``l`` is ``s[2] ^ l[0]`` at
 address ``{s[1:0], l}``. A retirement re-read has priority over descriptors.
-The issue stage inserts one bubble slot, so the re-read waits at most 4 cycles
-(the slot in flight and the bubble), whatever the traffic.
+The issue stage inserts one bubble slot once a re-read has waited a cycle, so
+the re-read waits at most 5 cycles, whatever the traffic (the pipeline model
+shows this bound and fails at 4).
 
 A peer-init command writes the peer's bitmap word so that every PSN of the new
 window reads as not received, sets base and head, clears the peer's window and
@@ -240,7 +241,8 @@ other domain, which keeps running.
 
 The synchronised core reset falls after the second ``clk`` edge after
 ``rst_n`` falls, so top flops clear at the third edge. The slices take it as a
-registered synchronous input and clear one edge later. On release the
+registered synchronous input and clear two edges later (the top's
+per-slice reset flop and the slice's own input flop). On release the
 synchroniser takes four edges, and then the 256 cycles of initialisation run.
 Logic clears in one cycle of synchronous reset. The minimum of 8 cycles is
 the length at which the testbench tests each reset, with margin over the
@@ -436,13 +438,19 @@ SLVT at most 25% of cells.
 
 The coverage modify stage is expected to be the slice's longest path. It
 starts at the coverage bank's clock to output (about 240 ps) at edge 6, passes
-the forward mux for back-to-back packets of one message, the add and the length
-compare, and ends at the bank's write inputs (50 ps setup) at edge 7. That
+the add and the length compare, and ends at the bank's write inputs (50 ps
+setup) at edge 7. Back-to-back packets of one message need no forwarding,
+because the two-cycle slot puts every read after the write before it. Each bank
+has its own datapath, with a carry-select adder whose bits are kept as
+written, so that synthesis can neither share one adder between the banks nor
+turn it into a ripple chain where it sees slack. The constraints hold the
+stage to 810 ps with a set_max_delay. That
 leaves about 640 ps for the logic after the 30 ps uncertainty. The stage must
 keep 150 ps of setup slack at the slow corner in the frozen design, because the
 ECO adds a compare of the descriptor's offset plus length against the length
-read from that word, and gates the write with it. The slack is not yet
-measured.
+read from that word, and gates the write with it. At placement the stage had
+73.7 ps with one shared adder (run 004) and 158.9 ps with the per-bank
+datapath, before the set_max_delay was added.
 
 The completion window update must finish in the cycle after the coverage
 write, because completions of one peer never stall. The ack-state read at the
