@@ -144,8 +144,8 @@ check-floorplan: $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
 # The last placed netlist against the RTL, in functional mode.
 EQ_STAGE ?= place
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/$(LEVEL)/$(DB_$(EQ_STAGE)).eq.v $(BUILD)/$(LEVEL)/synth.v
+.PHONY: equivalence
+equivalence: $(BUILD)/$(LEVEL)/$(DB_$(EQ_STAGE)).eq.v $(BUILD)/$(LEVEL)/synth.v
 	$(call eq_reference,$(LEVEL))
 	$(call eq_job,$(LEVEL),$(CLOCKS_$(LEVEL)),$<)
 	$(call eq_run,$(LEVEL))
@@ -158,8 +158,8 @@ MACRO_MODELS = $(wildcard macros/*.sv)
 SIM_DIR = $(BUILD)/sim
 PERIOD_NS = 0.96
 
-.PHONY: sim sim-verilator sim-poppy
-sim: sim-verilator sim-poppy
+.PHONY: sim sim-verilator sim-four-state
+sim: sim-verilator sim-four-state
 
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(SIM_DIR)
@@ -180,26 +180,27 @@ $(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
 	  --Mdir $(SIM_DIR)/verilator \
 	  -o bench -f $< > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
 
-# A run passes when its last line, the simulator's closing report aside, is BENCH PASS and it printed no BENCH FAIL.
+# A run passes when the simulator exits 0, its last line (the simulator's closing report aside) is BENCH PASS and it
+# printed no BENCH FAIL.
 define bench_verdict
-	if grep -q "BENCH FAIL" $(1) || [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "FAIL $(2)"; failed=1; else echo "pass $(2)"; fi
+	if [ "$$status" -ne 0 ] || grep -q "BENCH FAIL" $(1) || [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "FAIL $(2) (exit $$status)"; failed=1; else echo "pass $(2)"; fi
 endef
 
 sim-verilator: $(SIM_DIR)/verilator/bench $(SIM_DIR)/runs.txt
 	failed=0; index=0; \
 	while read -r plusargs; do \
 	  index=$$((index + 1)); log=$(SIM_DIR)/verilator_$$index.log; \
-	  $(SIM_DIR)/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	  status=0; $(SIM_DIR)/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  $(call bench_verdict,$$log,verilator $$plusargs); \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
 
-sim-poppy: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+sim-four-state: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	failed=0; index=0; \
 	while read -r plusargs; do \
-	  index=$$((index + 1)); log=$(SIM_DIR)/poppy_$$index.log; \
-	  $(call simulate,$(SIM_DIR)/files.f,$$plusargs +period_ns=$(PERIOD_NS),$$log) || true; \
-	  $(call bench_verdict,$$log,poppy $$plusargs); \
+	  index=$$((index + 1)); log=$(SIM_DIR)/four_state_$$index.log; \
+	  status=0; $(call simulate,$(SIM_DIR)/files.f,$$plusargs +period_ns=$(PERIOD_NS),$$log) || status=$$?; \
+	  $(call bench_verdict,$$log,four-state $$plusargs); \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
 
@@ -254,7 +255,7 @@ $(addprefix whole-,$(LEVELS)):
 # stop the others, and any failure fails the target.
 SIGNOFF_STEPS = whole-rsm_slice whole-rsm_top \
   'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
-  'eqcheck LEVEL=rsm_slice EQ_STAGE=finish' 'eqcheck LEVEL=rsm_top EQ_STAGE=finish' \
+  'equivalence LEVEL=rsm_slice EQ_STAGE=finish' 'equivalence LEVEL=rsm_top EQ_STAGE=finish' \
   flat-timing sim
 
 .PHONY: signoff
@@ -378,7 +379,7 @@ SIGNOFF_STEPS += check-scan-shift check-xprop check-targets
 # placement check, equivalence of that netlist with the RTL, the early sign-off runs and the floorplan check.
 # Every step runs, and any failure fails the target.
 CI_STEPS = signoff-checks 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
-  'eqcheck LEVEL=rsm_slice EQ_STAGE=scan_stitch' early 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
+  'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
 
 .PHONY: ci
 ci:
