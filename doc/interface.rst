@@ -192,7 +192,9 @@ Packet ack kinds:
 * INIT_DONE: a peer-init command has taken effect in its slice. ``ack_psn``
   holds the new base. Messages of the peer that were still in the window are
   gone without completion or credit, so the engine restarts the peer's message
-  credits and acks from this word on.
+  credits and acks from this word on. Every message credit of the peer's old
+  connection arrives in an earlier word, and the INIT_DONE word carries no
+  credit of its own peer.
 
 The outstanding NACK_SEQ of a peer ends when a packet with the PSN that was the
 window base at the time of the NACK_SEQ is acknowledged ACK or DUP (a late
@@ -326,7 +328,8 @@ Descriptors of that peer accepted before the command are judged on the old
 state, those after it on the new. Messages still in the window are dropped
 without completion or credit, except one that retires before the command
 reaches the window (within 3 cycles of its arrival in the slice), which still
-gives its completion and credit.
+gives its completion and credit, and that credit reaches the engine before the
+INIT_DONE. The slice issues no descriptor while its INIT_DONE waits.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
