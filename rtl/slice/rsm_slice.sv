@@ -318,6 +318,7 @@ module rsm_slice (
     .credit_valid  (commit_valid),
     .credit_peer   (commit_peer),
     .credit_space  (credit_space),
+    .init_reached  (event_valid & event_init),
     .ack_valid     (ack_valid),
     .ack_data      (ack_data),
     .ack_credit    (ack_credit)
