@@ -44,7 +44,13 @@ proc one_instance {cell count} {
   return $found
 }
 
+# SRAM and register-file pins are on M4, whose tracks run every 0.048 um, so these macros stand on a
+# multiple of 2.16 um, which is also a whole number of rows. Off that step the router finds no access point
+# on their pins.
 proc put_macro {inst x y orient} {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set y [expr {ceil($y / 2.16 - 1e-6) * 2.16}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   report_line "macro [$inst getName] [[$inst getMaster] getName] $orient [format {%.3f %.3f} $x $y]"

@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage 8_route
+open_report 9_finish
+
+set block [ord::get_db_block]
+report_area_summary
+
+# FILL
+# Plain fillers close every gap in the rows. Decap cells are left out, because after routing their M1 can
+# break spacing to the wires.
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+set filled 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr filled
+  }
+}
+report_line "fillers $filled"
+
+# FINAL DATABASE
+write_db [stage_file final]
+write_def [stage_file final def]
+write_verilog -remove_cells [concat $fillers $tap_cell] [file join $build_dir $level.v]
+
+# PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics
+write_spef [file join $build_dir $level.spef]
+
+# GDS
+# The DEF is streamed with the platform's layer map and each cell keeps its own layout as an instance.
+# The SRAM and register-file macros have no layout in the kit and stay empty.
+set gds_files {}
+foreach vt $vt_flavours {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set lef_files [concat [list $tech_lef] $cell_lefs $macro_lefs]
+if {$level eq "rsm_top"} {
+  lappend lef_files $slice_lef
+  lappend gds_files $slice_dir/rsm_slice.gds
+}
+set command [list $::env(PYTHON_EXE) [file join $flow_dir merge_gds.py] --top $level --def [stage_file final def] \
+  --tech $platform_dir/KLayout/asap7.lyt --pin-datatype 251 --empty {fake*} --out [file join $build_dir $level.gds]]
+foreach file $lef_files {
+  lappend command --lef $file
+}
+foreach file $gds_files {
+  require_file $file
+  lappend command --gds $file
+}
+report_line [exec {*}$command 2>@1]
+
+close_report
