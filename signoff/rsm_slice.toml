@@ -50,6 +50,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "only bit 0 of a slice register write is used (the write-one-to-clear of ERR_STATUS); the other bits of the bus are read by no register"
+
 [files]
 synth = "build/rsm_slice/synth.v"
 def = "build/rsm_slice/final.def"
