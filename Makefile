@@ -199,7 +199,7 @@ sim-four-state: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	failed=0; index=0; \
 	while read -r plusargs; do \
 	  index=$$((index + 1)); log=$(SIM_DIR)/four_state_$$index.log; \
-	  status=0; $(call simulate,$(SIM_DIR)/files.f,$$plusargs +period_ns=$(PERIOD_NS),$$log) || status=$$?; \
+	  status=0; $(call simulate,$(SIM_DIR)/files.f,$$plusargs +reset_on_edge +period_ns=$(PERIOD_NS),$$log) || status=$$?; \
 	  $(call bench_verdict,$$log,four-state $$plusargs); \
 	done < $(SIM_DIR)/runs.txt; \
 	exit $$failed
