@@ -350,7 +350,8 @@ Where requests meet
      - stream order, as above
    * - peer init and an expire fetched before it
      - the top drops every expire for that peer from the cycle its init
-       command is steered until its INIT_DONE, so no expire of the old
+       command is steered until its INIT_DONE reaches the top, and every
+       expire already queued at that point, so no expire of the old
        connection reaches a message of the new one
    * - a descriptor error and an ``ERR_STATUS`` clear in one cycle
      - the bit stays set
