@@ -84,6 +84,7 @@ module rsm_tb;
   real            quarter_ns;
   longint         watchdog_cycles;
   int             trace_peer;      // +trace_peer=N prints every event of one peer
+  bit             reset_on_edge;   // +reset_on_edge: the edge-aligned resets fall exactly at the edge
   bit             watchdog_hit = 1'b0;
 
   rsm_model       model;
@@ -1477,17 +1478,28 @@ module rsm_tb;
     end
   endtask
 
-  // Both resets fall together with a clk rising edge, which is also an axi_clk rising edge.
+  localparam real EDGE_DELAY_NS = 0.001;
+
+  // Both resets fall with a clk rising edge, which is also an axi_clk rising edge. Verilator 5.046 loses that edge
+  // for every process clocked by clk itself, but not for the gated clocks, when a process that resumed in the same
+  // time step then starts to wait on clk. The resets therefore fall 1 ps after the edge, +reset_on_edge gives the
+  // exact time for the other simulator, and in both cases the next wait on clk starts a quarter period later.
   task automatic resets_at_edge();
     wait_axi_phase();
     tick();
     gen_on = 1;
     tick(400);
     #(quarter_ns);
+    if (!reset_on_edge) begin
+      #(EDGE_DELAY_NS);
+    end
     core_assert_lag = 1;
     axi_assert_lag = 1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    $display("resets: both fall %s the clk rising edge after cycle %0d", reset_on_edge ? string'("exactly at") :
+             string'("1 ps after"), cycle);
+    #(quarter_ns);
     tick(16);
     core_assert_lag = 0;
     axi_assert_lag = 0;
@@ -2061,7 +2073,101 @@ module rsm_tb;
       expect_cmp(peers[i], 8, 200, 2'd0, 500, "expire race, reused slot");
     end
     quiesce("expire race");
+    expire_race_every_row(first_expire);
     check_registers("expire race");
+  endtask
+
+  // The race just past the switch, where the expire retires the message before the coverage of its last packet
+  // reaches the window, on every window row of every slice; the late coverage must then not land on the slot's
+  // next message.
+  task automatic expire_race_every_row(input int switch_offset);
+    longint nack_at[256];
+    longint target[256];
+    bit [15:0] head[256];
+    bit [15:0] base[256];
+    bit pushed[256];
+    int late[4];
+    longint deadline;
+    bit done;
+
+    for (int p = 0; p < 256; p++) begin
+      head[p] = model.peers[p].head;
+      base[p] = model.peers[p].base;
+      pushed[p] = 0;
+      void'(push_desc(pkt(p, base[p], head[p], 0, 256, 512)));
+    end
+    wait_sent();
+    deadline = cycle + 3 * SWEEP_CYCLES;
+    done = 0;
+    while (!done && cycle < deadline) begin
+      tick();
+      done = 1;
+      for (int p = 0; p < 256; p++) begin
+        if (count_tmo(p, head[p]) == 0) begin
+          done = 0;
+        end
+      end
+    end
+    if (!done) begin
+      abort("expire race on every row: not every stalled message drew a timeout NACK");
+    end
+    for (int p = 0; p < 256; p++) begin
+      nack_at[p] = first_tmo(p, head[p]);
+      target[p] = nack_at[p] + SWEEP_CYCLES + switch_offset + 1 + local_of(p) % 3;
+    end
+    done = 0;
+    deadline = cycle + 2 * SWEEP_CYCLES;
+    while (!done && cycle < deadline) begin
+      done = 1;
+      for (int p = 0; p < 256; p++) begin
+        if (!pushed[p] && cycle >= target[p] - 1) begin
+          void'(push_desc(pkt(p, base[p] + 16'd1, head[p], 256, 256, 512)));
+          pushed[p] = 1;
+        end
+        if (!pushed[p]) begin
+          done = 0;
+        end
+      end
+      tick();
+    end
+    wait_sent();
+    tick(300);
+    late = '{0, 0, 0, 0};
+    for (int p = 0; p < 256; p++) begin
+      int index;
+      index = find_cmp(p, head[p]);
+      if (index < 0) begin
+        fail($sformatf("expire race on every row: peer %0d never retired msn %0d", p, head[p]));
+      end else if (cmp_log[index].status == 2'd1) begin
+        late[slice_of(p)]++;
+      end
+    end
+    $display("expire race on every row: expired despite the last packet in slices 0 to 3: %p", late);
+
+    // the next seven messages complete, and the one that takes the slot again stays half covered; the sweep is
+    // off, so it cannot expire meanwhile
+    reg_write(REG_CONTROL, 32'd0);
+    for (int p = 0; p < 256; p++) begin
+      for (int m = 1; m < 8; m++) begin
+        void'(push_desc(pkt(p, base[p] + 16'(m + 1), head[p] + 16'(m), 0, 64, 64)));
+      end
+      void'(push_desc(pkt(p, base[p] + 16'd9, head[p] + 16'd8, 0, 100, 200)));
+    end
+    wait_sent();
+    tick(300);
+    for (int p = 0; p < 256; p++) begin
+      if (find_cmp(p, head[p] + 16'd8) >= 0) begin
+        fail($sformatf("expire race on every row: peer %0d msn %0d retired with half its bytes", p,
+                       head[p] + 16'd8));
+      end
+      void'(push_desc(pkt(p, base[p] + 16'd10, head[p] + 16'd8, 100, 100, 200)));
+    end
+    wait_sent();
+    for (int p = 0; p < 256; p++) begin
+      expect_cmp(p, head[p] + 16'd8, 200, 2'd0, 1000, "expire race on every row, reused slot");
+    end
+    quiesce("expire race on every row");
+    reg_write(REG_CONTROL, 32'd1);
   endtask
 
   // PEER INIT
@@ -2212,6 +2318,7 @@ module rsm_tb;
     end
     check_registers("peer init");
     peer_init_every_peer();
+    peer_init_over_expire();
   endtask
 
   // Commands for all peers queued at once: each peer then leaves a part-covered message and an outstanding
@@ -2259,6 +2366,117 @@ module rsm_tb;
     quiesce("peer init of every peer");
     reg_write(REG_TIMEOUT, 32'd8);
     check_registers("peer init of every peer");
+  endtask
+
+  function automatic longint first_tmo(int peer, bit [15:0] msn);
+    foreach (tmo_log[i]) begin
+      if (tmo_log[i].peer == peer && tmo_log[i].msn == msn) begin
+        return tmo_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // An expire fetched a few cycles before the peer-init write of its peer. Two timeout NACKs of a peer swept just
+  // before it stop the sweeper's event queue while the engine grants no credit, so the expire waits there until
+  // the new connection has opened its message of the same MSN. Only the top's drop keeps it off that message.
+  task automatic peer_init_over_expire();
+    int victim;
+    int blocker;
+    int spare;
+    int id;
+    int write_id;
+    bit answered;
+    bit seen;
+    longint probe_nack;
+    longint victim_nack;
+    longint release_cycle;
+    longint blocker_nacks[2];
+
+    victim = peer_of(3, 50);
+    blocker = peer_of(0, 50);
+    spare = peer_of(1, 50);
+    reg_write(REG_TIMEOUT, 32'd1);
+    reg_write(REG_RETRIES, 32'd1);
+    peer_init(victim, 16'h0200, 16'h0010);
+    peer_init(blocker, 16'h0200, 16'h0010);
+    peer_init(spare, 16'h0200, 16'h0010);
+    void'(push_desc(pkt(spare, 16'h0200, 16'h0010, 0, 64, 64)));
+    wait_peer_quiet(victim);
+    wait_peer_quiet(blocker);
+    wait_peer_quiet(spare);
+
+    // sweep phase from the first timeout NACK of the blocker
+    void'(push_desc(pkt(blocker, 16'h0200, 16'h0010, 0, 64, 128)));
+    wait_tmo(blocker, 16'h0010, 1, 3 * SWEEP_CYCLES, seen);
+    if (!seen) begin
+      abort("peer init over an expire: no timeout NACK for the phase probe");
+    end
+    probe_nack = first_tmo(blocker, 16'h0010);
+    tick(16);
+    void'(push_desc(pkt(victim, 16'h0200, 16'h0010, 0, 64, 128)));
+
+    // two blocker messages that reach their timeout at the victim's expiring visit
+    while (cycle < probe_nack + SWEEP_CYCLES + 40) begin
+      tick();
+    end
+    void'(push_desc(pkt(blocker, 16'h0202, 16'h0011, 0, 64, 128)));
+    void'(push_desc(pkt(blocker, 16'h0203, 16'h0012, 0, 64, 128)));
+    wait_tmo(victim, 16'h0010, 1, 3 * SWEEP_CYCLES, seen);
+    if (!seen) begin
+      abort("peer init over an expire: no timeout NACK for the victim");
+    end
+    victim_nack = first_tmo(victim, 16'h0010);
+    // the case needs the blocker's word fetched first, a few cycles ahead
+    if (victim_nack <= probe_nack + 2 * SWEEP_CYCLES || victim_nack > probe_nack + 2 * SWEEP_CYCLES + 8) begin
+      abort($sformatf("peer init over an expire: victim NACK %0d cycles after the probe NACK",
+                      victim_nack - probe_nack));
+    end
+
+    // the engine stops granting and the block spends what it holds
+    credit_permille = 0;
+    while (engine_credits > engine_words) begin
+      id = push_desc(pkt(spare, 16'h0200, 16'h0010, 0, 64, 64));
+      expect_kind(id, KIND_DUP, "peer init over an expire, spare");
+    end
+    reg_write(REG_PEER_INIT_ARG, {16'h0010, 16'h0300});
+
+    // the victim's expiring fetch is one sweep after the fetch that gave its NACK
+    while (cycle < victim_nack + SWEEP_CYCLES) begin
+      tick();
+    end
+    note_init(victim, 16'h0300, 16'h0010);
+    axi_issue_write(REG_PEER_INIT, 32'(victim), 4'hF, 0, 0, write_id);
+    axi_wait(write_id, 2000, answered);
+    id = push_desc(pkt(victim, 16'h0300, 16'h0010, 0, 64, 128));
+    wait_accepted(id);
+    tick(64);
+    release_cycle = cycle;
+    credit_permille = 1000;
+    tick(64);
+    void'(push_desc(pkt(victim, 16'h0301, 16'h0010, 64, 64, 128)));
+    expect_cmp(victim, 16'h0010, 128, 2'd0, 600, "peer init over an expire");
+    if (count_cmp(victim, 16'h0010) != 1) begin
+      fail($sformatf("peer init over an expire: %0d completions for msn 16 of the victim",
+                     count_cmp(victim, 16'h0010)));
+    end
+
+    // the blocker's NACKs prove that the expire waited behind them
+    blocker_nacks[0] = first_tmo(blocker, 16'h0011);
+    blocker_nacks[1] = first_tmo(blocker, 16'h0012);
+    if (blocker_nacks[0] < release_cycle || blocker_nacks[1] < release_cycle) begin
+      fail($sformatf("peer init over an expire: blocker NACKs at cycles %0d and %0d, credits back at %0d",
+                     blocker_nacks[0], blocker_nacks[1], release_cycle));
+    end
+    $display("peer init over an expire: probe NACK at %0d, victim NACK at %0d, init write at %0d, credits back at %0d,",
+             probe_nack, victim_nack, victim_nack + SWEEP_CYCLES, release_cycle);
+    $display("peer init over an expire: blocker NACKs at %0d and %0d", blocker_nacks[0], blocker_nacks[1]);
+    expect_cmp(blocker, 16'h0011, 0, 2'd1, 2 * SWEEP_CYCLES, "peer init over an expire, blocker");
+    expect_cmp(blocker, 16'h0012, 0, 2'd1, 2 * SWEEP_CYCLES, "peer init over an expire, blocker");
+    quiesce("peer init over an expire");
+    reg_write(REG_TIMEOUT, 32'd8);
+    reg_write(REG_RETRIES, 32'd3);
+    check_registers("peer init over an expire");
   endtask
 
   // WINDOW
@@ -2422,7 +2640,63 @@ module rsm_tb;
     wait_sent();
     expect_cmp(pb, 7, 64, 2'd0, 300, "message window, last slot");
     quiesce("window");
+    window_base_every_row();
     check_registers("window");
+  endtask
+
+  // On every window row the base must have moved past two new packets before the next one is judged: a packet
+  // 257 above the old base is then inside the window. Once back to back in one peer, once with every other
+  // peer in between.
+  task automatic window_base_every_row();
+    int ids[$];
+    int used;
+    bit taking[256];
+    bit [15:0] base[256];
+    bit [15:0] head[256];
+
+    used = 0;
+    for (int p = 0; p < 256; p++) begin
+      base[p] = model.peers[p].base;
+      head[p] = model.peers[p].head;
+      taking[p] = fresh_psn(p) == base[p];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (model.peers[p].open[slot]) begin
+          taking[p] = 0;
+        end
+      end
+      used += taking[p];
+    end
+    for (int p = 0; p < 256; p++) begin
+      if (taking[p]) begin
+        void'(push_desc(pkt(p, base[p], head[p], 0, 64, 192)));
+        void'(push_desc(pkt(p, base[p] + 16'd1, head[p], 64, 64, 192)));
+        ids.push_back(push_desc(pkt(p, base[p] + 16'd257, head[p], 128, 64, 192)));
+      end
+    end
+    wait_sent();
+    for (int p = 0; p < 256; p++) begin
+      if (taking[p]) begin
+        base[p] = base[p] + 16'd2;
+        head[p] = head[p] + 16'd1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 256; p++) begin
+        if (taking[p]) begin
+          if (k < 2) begin
+            void'(push_desc(pkt(p, base[p] + 16'(k), head[p], 64 * k, 64, 192)));
+          end else begin
+            ids.push_back(push_desc(pkt(p, base[p] + 16'd257, head[p], 128, 64, 192)));
+          end
+        end
+      end
+    end
+    wait_sent();
+    foreach (ids[i]) begin
+      expect_kind(ids[i], KIND_ACK, "base on every row");
+    end
+    $display("window: base checked on %0d peers", used);
+    quiesce("base on every row");
   endtask
 
   // BACKPRESSURE
@@ -2574,7 +2848,112 @@ module rsm_tb;
     end
     quiesce("coverage re-read");
     reg_write(REG_CONTROL, 32'd1);
+    retire_round_robin();
     check_registers("backpressure");
+  endtask
+
+  // Every peer of every slice holds complete messages while cmp_ready is low. Once it rises, each slice must
+  // retire them round-robin. A peer may then lead one that still has messages by one round, one more for the
+  // messages that retired as they arrived before the stall, and one for the order in which the coverage re-reads
+  // commit. The slice favours the peer of its latest completion, so that completion goes to a peer whose head
+  // stays open until the check is done.
+  localparam int FAIR_MESSAGES = 8;
+  localparam int FAIR_LEAD = 3;
+
+  task automatic retire_round_robin();
+    int counts[256];
+    int order[4][$];
+    bit taking[256];
+    int total;
+    longint deadline;
+    bit [15:0] head[256];
+    bit [15:0] base[256];
+
+    // peers that still hold an open message stay out
+    reg_write(REG_CONTROL, 32'd0);
+    cmp_log.delete();
+    total = 0;
+    for (int p = 0; p < 256; p++) begin
+      head[p] = model.peers[p].head;
+      base[p] = model.peers[p].base;
+      taking[p] = 1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (model.peers[p].open[slot]) begin
+          taking[p] = 0;
+        end
+      end
+    end
+    for (int sl = 0; sl < 4; sl++) begin
+      if (!taking[peer_of(sl, 63)]) begin
+        abort($sformatf("retirement round robin: peer %0d still has an open message", peer_of(sl, 63)));
+      end
+      taking[peer_of(sl, 63)] = 0;
+    end
+    for (int p = 0; p < 256; p++) begin
+      total += taking[p] ? FAIR_MESSAGES : 0;
+    end
+    cmp_permille = 0;
+    for (int m = 0; m < FAIR_MESSAGES; m++) begin
+      for (int l = 0; l < 64; l++) begin
+        for (int sl = 0; sl < 4; sl++) begin
+          int p;
+          p = peer_of(sl, l);
+          if (taking[p]) begin
+            void'(push_desc(pkt(p, base[p] + 16'(m), head[p] + 16'(m), 0, 64, 64)));
+          end
+        end
+      end
+    end
+    for (int sl = 0; sl < 4; sl++) begin
+      int p;
+      p = peer_of(sl, 63);
+      void'(push_desc(pkt(p, base[p], head[p], 0, 64, 128)));
+      void'(push_desc(pkt(p, base[p] + 16'd2, head[p] + 16'd1, 0, 64, 64)));
+    end
+    wait_sent();
+    tick(100);
+    cmp_permille = 1000;
+    deadline = cycle + 4 * total + 1000;
+    while (cmp_log.size() < total && cycle < deadline) begin
+      tick();
+    end
+    if (cmp_log.size() != total) begin
+      fail($sformatf("retirement round robin: %0d completions, expected %0d", cmp_log.size(), total));
+    end
+
+    // completions of one slice leave in the order in which it retired them
+    foreach (cmp_log[i]) begin
+      order[slice_of(cmp_log[i].peer)].push_back(cmp_log[i].peer);
+    end
+    for (int sl = 0; sl < 4; sl++) begin
+      int worst;
+      worst = 0;
+      for (int p = 0; p < 256; p++) begin
+        counts[p] = 0;
+      end
+      foreach (order[sl][i]) begin
+        counts[order[sl][i]]++;
+        for (int l = 0; l < 64; l++) begin
+          int q;
+          q = peer_of(sl, l);
+          if (taking[q] && counts[q] < FAIR_MESSAGES && counts[order[sl][i]] - counts[q] > worst) begin
+            worst = counts[order[sl][i]] - counts[q];
+          end
+        end
+      end
+      $display("retirement round robin: slice %0d, %0d completions, lead %0d", sl, order[sl].size(), worst);
+      if (worst > FAIR_LEAD) begin
+        fail($sformatf("retirement round robin: in slice %0d a peer retired %0d messages more than one still waiting",
+                       sl, worst));
+      end
+    end
+    for (int sl = 0; sl < 4; sl++) begin
+      int p;
+      p = peer_of(sl, 63);
+      void'(push_desc(pkt(p, base[p] + 16'd1, head[p], 64, 64, 128)));
+    end
+    quiesce("retirement round robin", 64);
+    reg_write(REG_CONTROL, 32'd1);
   endtask
 
   // ERRORS
@@ -3131,6 +3510,7 @@ module rsm_tb;
     if (!$value$plusargs("trace_peer=%d", trace_peer)) begin
       trace_peer = -1;
     end
+    reset_on_edge = $test$plusargs("reset_on_edge");
     model = new();
     traffic = new(seed);
     rng = new(longint'(seed) * 7 + 3);
