@@ -231,9 +231,8 @@ $(addprefix early-,$(LEVELS)):
 lock:
 	signoff lock
 
-# The checks that need only the sources, for each level in a folder of its own. Mutants join them once every
-# run of the testbench passes.
-CI_CHECKS ?= lock,design,bench
+# The checks that need only the sources, for each level in a folder of its own.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-checks:
 	status=0; \
 	$(SIGNOFF) signoff/rsm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rsm_slice.ci || status=1; \
