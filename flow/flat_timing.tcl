@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] measures.tcl]
 
 # Both levels are linked flat from their final netlists, each slice from its own routed parasitics. The slice
 # views are not read, so no path is cut at a slice pin.
@@ -31,11 +32,53 @@ foreach corner {slow fast} {
   }
 }
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/rsm_top.$mode.sdc
-apply_derates
+# PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at its own registers. Linked flat, the
+# constraints' helper would take the slices' registers into that mean too and move every top port's
+# budget earlier. A copy of the SDC takes the reference from the top's registers alone, the one nearest
+# their mean at both corners.
+proc top_mean_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice*/* $name] || [string match ICG* [get_property [get_cells [file dirname $name]] ref_name]]} continue
+    lappend pins $pin
+  }
+  set times {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set time [clock_arrival $pin $corner $clock]
+      dict set times $pin $corner $time
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    set mean($corner) [expr {$sum / $count}]
+  }
+  set best {}
+  foreach pin $pins {
+    set off 0.0
+    foreach corner {slow fast} {
+      set time [dict get $times $pin $corner]
+      if {$time eq ""} {
+        set off 1e9
+        break
+      }
+      set off [expr {max($off, abs($time - $mean($corner)))}]
+    }
+    if {![llength $best] || $off < [lindex $best 1]} {
+      set best [list $pin $off]
+    }
+  }
+  note "port_reference $clock [get_full_name [lindex $best 0]] slow_mean_ps [format %.1f $mean(slow)] fast_mean_ps [format %.1f $mean(fast)]"
+  list -clock $clock -reference_pin [lindex $best 0]
+}
 
+# CONSTRAINTS
 set report [open [file join $top_dir flat_timing_$mode.rpt] w]
 proc note {args} {
   global report
@@ -43,6 +86,23 @@ proc note {args} {
   puts $report $text
   puts $text
 }
+
+set ::clock_tree_built 1
+if {[info exists ::env(FLAT_SDC)]} {
+  set mode_sdc $::env(FLAT_SDC)
+} else {
+  set mode_sdc $root_dir/constraints/rsm_top.$mode.sdc
+}
+require_file $mode_sdc
+set channel [open $mode_sdc]
+set text [read $channel]
+close $channel
+set flat_sdc [file join $top_dir flat_$mode.sdc]
+set channel [open $flat_sdc w]
+puts $channel [regsub -all {\mat_mean_arrival\M} $text top_mean_reference]
+close $channel
+read_sdc $flat_sdc
+apply_derates
 
 proc slack_ps {corner side} {
   expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}
@@ -103,4 +163,21 @@ with_output_to_variable paths {
 set channel [open [file join $top_dir flat_timing_${mode}_paths.rpt] w]
 puts $channel $paths
 close $channel
+
+# VERDICT
+set misses {}
+if {[slack_ps slow max] < 0} {
+  lappend misses "setup at slow"
+}
+foreach corner {slow fast} {
+  if {[slack_ps $corner min] < 0} {
+    lappend misses "hold at $corner"
+  }
+}
+if {[llength $misses]} {
+  note "flat_timing $mode FAIL: [join $misses {, }]"
+  close $report
+  error "flat timing of mode $mode misses [join $misses {, }]"
+}
+note "flat_timing $mode PASS"
 close $report

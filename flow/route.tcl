@@ -85,6 +85,26 @@ report_line "antenna_nets_detailed_route [check_antennas]"
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 report_timing_summary
+
+# REPAIR ON EXTRACTED WIRES
+# The top's scan inputs reach AXI flops first in their chains, clocked later than the port reference.
+# Their hold read up to 40 ps worse on the extracted wires than on the global routes, so what misses
+# after detailed routing is repaired on the extracted wires and routed again.
+set worst [expr {min([worst_setup_ps], 1e12 * [sta::worst_slack_scene [sta::find_scene slow] min], \
+  1e12 * [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$worst < 0} {
+  repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -output_drc $drc_file]
+  extract_parasitics -for_timing
+  report_timing_summary
+  set violations 0
+  if {[file exists $drc_file]} {
+    set channel [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  report_line "route_violations_after_repair $violations"
+}
 report_clock_summary routed
 
 with_output_to_variable paths {

@@ -2,12 +2,11 @@ Both levels through clock tree, routing and GDS
 ===============================================
 
 Both levels were taken from placement to a streamed GDS with the new stages (clock tree, routing,
-finish and views), and then timed flat with the parasitics of both levels. The main runs used the
+finish and views), and then timed flat with the parasitics of both levels. The runs used the
 netlists of run 004: slice sha256 ``4d3e3575`` (27,782 cells, 5,966 registers) and top ``cabb0465``.
-The slice netlist was synthesized from the RTL as it stood in the working tree at that time, with
-edits on top of commit ``df8e8c5``, not from the commit itself. A last run took the committed RTL
-(slice netlist ``ffd8c7f5``) through the same stages, see the section Committed RTL. Figures are from
-the stage reports (``7_cts.rpt``, ``8_route.rpt``, ``9_finish.rpt``), the flat timing report and
+Both were synthesized from the RTL as it stood in the working tree at that time, with edits on top of
+commit ``df8e8c5``, not from a commit. Run 008 takes committed RTL through the same stages. Figures
+are from the stage reports (``7_cts.rpt``, ``8_route.rpt``, ``9_finish.rpt``), the flat timing report and
 sign-off's ``report.json``.
 
 Results
@@ -81,9 +80,9 @@ checks still print FAIL only because their rows in ``signoff/pending`` are now s
 
 The verdict is SIGNOFF FAIL. What fails beside the stale rows lies outside the layout: the
 testbench runs ``resets`` and ``models`` fail, and with them coverage, mutants and gate simulation;
-the rtl check finds 2,537 registers whose next state differs from the RTL (the same count when it
-was run again on a clean export of the committed tree, so the later RTL edits in the working tree are
-not the cause), while equivalence between the synthesized and the final netlist passes; structure lists 31 unread inputs (``cfg_wdata[10]``
+the rtl check finds 2,537 registers whose next state differs from the RTL, because the netlist was
+synthesized from RTL that differs from what sign-off read, while equivalence between the synthesized
+and the final netlist passes; structure lists 31 unread inputs (``cfg_wdata[10]``
 and up); and ``runs/signoff.csv`` has no row yet.
 
 The whole sign-off of the top, on the views and GDS of the final slice, passed every item of
@@ -96,25 +95,28 @@ electrical, sdc, constrained, exceptions and crossings, again with stale pending
    * - sign-off figure, ``rsm_top``
      - value
    * - setup slack / hold slack (slices by their views)
-     - +85.0 ps / +9.2 ps
+     - +91.6 ps / +10.2 ps
    * - port registers off their mean, ``clk`` (limit 48 ps) / ``axi_clk`` (limit 96 ps)
-     - 6.0 ps / 2.6 ps
+     - 7.0 ps / 1.6 ps
    * - mean clock arrival, slow corner, ``clk`` / ``axi_clk``
-     - 342.8 ps / 355.9 ps
+     - 323.3 ps / 336.3 ps
+   * - clock slew at the registers, typical corner (limit 60 ps)
+     - 30.9 ps
    * - static IR drop, VDD / VSS (limit 2.0%)
-     - 1.076% / 0.838%, at the ack-state register file
+     - 1.075% / 0.837%, at the ack-state register file
    * - power, workload at the typical corner
      - 25.6 mW
-   * - DRC
-     - 0 markers outside the 151,446 in rules that stock blocks break too
+   * - DRC (180 of the die's 900 windows)
+     - 0 markers outside the 149,726 in rules that stock blocks break too
    * - LVS
-     - 0 opens of 17,638 nets, 0 shorts, 0 ports without label
+     - 0 opens of 17,105 nets, 0 shorts, 0 ports without label
 
 The top's drop and the slice's add to 1.84% against the specification's 3%. The top's verdict is
-SIGNOFF FAIL as well. Beside the stale rows and the testbench, its equivalence and rtl checks find
-the eight ``u_slice0/scan_in`` pins driven by the top's chain tails after stitching, structure lists
-the three lockup latches, 34 constant outputs and four unread address bits, and the levels check
-finds no passing run of the slice for this GDS.
+SIGNOFF FAIL as well. Beside the stale rows and the testbench, its equivalence check finds the eight
+``u_slice0/scan_in`` pins driven by the top's chain tails after stitching, its rtl check finds 1,754
+registers that differ (the top netlist, too, came from uncommitted RTL), structure lists the three
+lockup latches, 34 constant outputs and four unread address bits, and the levels check finds no
+passing run of the slice for this GDS.
 
 Flat timing (``flow/flat_timing.tcl``) links both final netlists and reads each slice's SPEF under
 its instance path:
@@ -128,15 +130,16 @@ its instance path:
      - hold WNS, fast
    * - ``func``
      - +48.0 ps
-     - +9.0 ps
+     - +15.1 ps
      - +8.4 ps
    * - ``shift``
      - +950.1 ps
-     - +9.0 ps
+     - +15.1 ps
      - +8.4 ps
 
-The worst setup path in ``func`` lies inside the slices. The paths through the slice pins keep at
-least 149.6 ps of setup (scan) and 49.3 ps of hold at the fast corner (descriptors), so the first
+The top's ports count from the mean clock arrival at the top's own registers, as in run 008. The
+worst setup path in ``func`` lies inside the slices. The paths through the slice pins keep at least
+140.8 ps of setup (scan) and 49.3 ps of hold at the fast corner (descriptors), so the first
 budget of 384 ps each way holds with room on every interface:
 
 .. list-table::
@@ -167,8 +170,8 @@ budget of 384 ps each way holds with room on every interface:
      - +175.5 ps
      - +70.3 ps
    * - ``scan_in``, ``scan_out``
-     - +149.6 ps
-     - +153.5 ps
+     - +140.8 ps
+     - +139.1 ps
      - +62.7 ps
    * - completions, ``cmp_credit``
      - +194.4 ps
@@ -282,38 +285,6 @@ such as fakeram7_64x256, fakeram_256x64, fakeregfile_64x64``. The slice was buil
 ``synth.v`` through ``finish`` with the scripts as they stand now, and gave the same final DEF, byte for
 byte.
 
-Committed RTL
--------------
-
-The committed RTL of ``df8e8c5`` synthesizes to 25,572 cells and 5,861 registers (``ffd8c7f5``).
-``make eqcheck LEVEL=rsm_slice EQ_STAGE=finish`` on a clean export of the committed tree, with the
-layout scripts of this run, took it through every stage and proved the final netlist equal to the
-RTL (``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure, ``rsm_slice`` from ``ffd8c7f5``
-     - placed
-     - clock tree
-     - routed
-   * - setup WNS, slow corner
-     - +53.7 ps
-     - +52.5 ps
-     - +31.5 ps
-   * - hold WNS, fast corner
-     - -3.4 ps (ideal clocks)
-     - +12.0 ps
-     - +10.7 ps
-   * - overflow / router violations
-     - 37 (trial route)
-     - 
-     - 0 / 0
-   * - utilisation
-     - 51.89%
-     - 52.85%
-     - 53.50%
-
 Open
 ----
 
@@ -326,9 +297,4 @@ Open
   the add and the compare, almost all cell delay.
 * The clock tree stage asks for 30 ps of setup margin and reaches 15.8 ps on the slice. The routed
   slice keeps +48.0 ps, so no timing ECO was needed.
-* The main runs' slice netlist does not come from committed RTL. The slice RTL in the working tree
-  has changed again since, and the levels must be laid out again from the RTL that is committed next.
-* The rtl check's 2,537 registers (``u_queue.g_entry[*].data_q`` first) lie between the RTL and the
-  synthesized netlist, not in the layout. They were not diagnosed here.
-* The pictures ``doc/rsm_slice.png`` and ``doc/rsm_top.png`` are written by ``flow/picture.tcl`` from
-  these final DEFs.
+* The netlists of this run do not come from committed RTL (run 008 does).

@@ -5,4 +5,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 004,rsm_slice,place,53.1,0,-3.3,40,not run,4708.8,53.02,30032,current RTL; outline 78.30 x 194.13
 004,rsm_top,place,98.6,0,7.2,3,not run,2703.1,,13905,die 356.94 x 249.75
 005,rsm_slice,route,48.0,0,5.5,0,0,4864.2,54.06,31186,netlist 4d3e3575; macros on the M4 track step; routing reserve 0.20 M2 0.10 above; port slew limit; SRAM clocks at the register mean; sign-off setup +50.9 hold +5.9 ps; IR 0.76%; DRC and LVS clean
-005,rsm_top,route,88.6,0,10.0,0,0,2931.6,,15838,netlist cabb0465; axi_clk root delay; sign-off pending; flat func setup +48.0 hold +8.4 ps
+005,rsm_top,route,88.6,0,10.0,0,0,2931.6,,15838,netlist cabb0465; axi_clk root delay; sign-off setup +91.6 hold +10.2 ps; IR 1.07%; DRC and LVS clean; flat func setup +48.0 hold +8.4 ps
+008,rsm_slice,route,36.4,0,9.4,0,0,4737.3,53.21,29062,committed RTL d8a32b5; netlist bbe019a5; final netlist proved equal to the RTL; sign-off setup +44.3 hold +6.4 ps; IR 0.76%; DRC and LVS clean
+008,rsm_top,route,72.1,0,10.1,0,0,3072.5,,17151,committed RTL; netlist 6932b70f; hold repaired on extracted wires; sign-off setup +74.7 hold +11.4 ps (--only); flat func setup +36.4 hold +10.1 ps
