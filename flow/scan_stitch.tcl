@@ -197,7 +197,7 @@ if {[llength $flops] < $chains} {
 # The flops are cut into two strips for each chain, parallel to the long side of the die and holding equal
 # counts. Each strip is walked along its length, the second of a pair back the way the first came, so a
 # chain starts and ends at the same short edge: the south edge of a slice, next to its scan ports, and the
-# west end of the spine at the top, next to the first slice.
+# west end of the spine at the top.
 set die [$block getDieArea]
 set tall [expr {[$die dy] >= [$die dx]}]
 set strips [expr {2 * $chains}]
@@ -222,8 +222,9 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 }
 
 # DOMAIN ORDER
-# Within a chain, each other clock's flops come first in a run of their own, closed by a lockup latch on
-# that clock, and the flops of the main clock last, since the chain goes on into the slices.
+# Within a chain the flops of the main clock come first, since at the top the chain arrives from the
+# slices on that clock, and each other clock's flops follow in a run of their own. Every run but a
+# closing main-clock run ends on a lockup latch of its clock.
 proc domain_runs {members} {
   global main_clock
   set runs {}
@@ -232,14 +233,16 @@ proc domain_runs {members} {
   }
   set order [lsort [lsearch -all -inline -not -exact [dict keys $runs] $main_clock]]
   if {[dict exists $runs $main_clock]} {
-    lappend order $main_clock
+    set order [linsert $order 0 $main_clock]
   }
   lmap clock $order { dict get $runs $clock }
 }
 
 # STITCH
-# SI joins the QN net of the flop before it. Each chain's ends get a buffer at their ports, or at the top
-# its head is the net that fed the first slice and its tail feeds that slice's scan_in.
+# SI joins the QN net of the flop before it. Each chain's ends get a buffer at their ports. At the top the
+# chain runs from scan_in[k] through the four slices as the netlist connects them, then from the last
+# slice's scan_out[k] through the top's own flops to the port. The slices' scan inputs therefore keep the
+# drivers that the RTL gives them, and equivalence can compare them.
 set lockups 0
 set chain_wire 0.0
 for {set k 0} {$k < $chains} {incr k} {
@@ -260,13 +263,30 @@ for {set k 0} {$k < $chains} {incr k} {
     [$head findITerm Y] connect $previous
     set position [pin_centre $port]
   } else {
-    set slice_pin [[$block findInst u_slice0] findITerm "scan_in\[$k\]"]
-    set previous [$slice_pin getNet]
-    if {$previous eq "NULL"} {
-      error "u_slice0/scan_in\[$k\] is not connected"
+    set last_slice [$block findInst u_slice3]
+    set previous [[$last_slice findITerm "scan_out\[$k\]"] getNet]
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set port_net [$port getNet]
+    if {$previous eq "NULL" || $port_net eq "NULL"} {
+      error "u_slice3/scan_out\[$k\] or scan_out\[$k\] is not connected"
     }
-    $slice_pin disconnect
-    set position [pin_centre [$block findBTerm "scan_in\[$k\]"]]
+    if {$port_net eq $previous} {
+      $port disconnect
+      set port_net [new_net "scan_out_port_$k"]
+      $port connect $port_net
+      set tail_input ""
+    } else {
+      set port_driver [driver_of $port_net]
+      if {$port_driver eq "NULL"} {
+        error "scan_out\[$k\] has no driver"
+      }
+      set tail_input [[$port_driver getInst] findITerm A]
+      if {$tail_input eq "NULL" || [$tail_input getNet] ne $previous} {
+        error "scan_out\[$k\] is not buffered straight from u_slice3/scan_out\[$k\]"
+      }
+      $tail_input disconnect
+    }
+    set position [centre $last_slice]
   }
 
   set length 0
@@ -299,8 +319,12 @@ for {set k 0} {$k < $chains} {incr k} {
     set tail [new_cell $buffer_cell scan_out_buffer_$k {*}[beside_pin $port]]
     [$tail findITerm A] connect $previous
     [$tail findITerm Y] connect $port_net
+  } elseif {$tail_input ne ""} {
+    $tail_input connect $previous
   } else {
-    $slice_pin connect $previous
+    set tail [new_cell $buffer_cell scan_out_buffer_$k {*}[beside_pin $port]]
+    [$tail findITerm A] connect $previous
+    [$tail findITerm Y] connect $port_net
   }
   report_line "chain $k flops $length clocks [join $clocks ,] first [[lindex $runs 0 0 0] getName] last [$inst getName]"
 }

@@ -611,7 +611,8 @@ if {$level eq "rsm_top"} {
   }
 
   # TOP CHAINS
-  # Chain k runs through the top's own flops into u_slice0, and on through the slices to scan_out[k].
+  # Chain k runs from scan_in[k] through the four slices in order, then through the top's own flops to
+  # scan_out[k].
   set visited {}
   set lengths {}
   for {set k 0} {$k < $chains} {incr k} {
@@ -622,7 +623,7 @@ if {$level eq "rsm_top"} {
     }
     lassign [walk_chain $k [$port getNet] ""] flops clock latched last end
     if {$end eq "broken"} continue
-    lappend lengths $flops
+    set top_flops $flops
     for {set index 0} {$index < 4} {incr index} {
       lassign $end kind inst pin
       if {$kind ne "slice" || [$inst getName] ne "u_slice$index" || $pin ne "scan_in\[$k\]"} {
@@ -630,7 +631,7 @@ if {$level eq "rsm_top"} {
         set end broken
         break
       }
-      if {$clock ne "clk" && !$latched} {
+      if {$clock ne "clk" && $clock ne "" && !$latched} {
         fail chains "chain $k enters u_slice$index from a $clock flop without a lockup latch"
       }
       set net [output_of $inst "scan_out\[$k\]"]
@@ -639,18 +640,23 @@ if {$level eq "rsm_top"} {
         set end broken
         break
       }
-      set ends [chain_ends $net]
-      if {[llength $ends] != 1} {
-        fail chains "u_slice$index/scan_out\[$k\] reaches [llength $ends] elements"
-        set end broken
-        break
+      if {$index < 3} {
+        set ends [chain_ends $net]
+        if {[llength $ends] != 1} {
+          fail chains "u_slice$index/scan_out\[$k\] reaches [llength $ends] elements"
+          set end broken
+          break
+        }
+        set end [lindex $ends 0]
+      } else {
+        lassign [walk_chain $k $net clk] flops clock latched last end
+        incr top_flops $flops
       }
-      set end [lindex $ends 0]
-      set clock clk
-      set latched 0
     }
-    if {$end ne "broken" && ([lindex $end 0] ne "port" || [lindex $end 1] ne "scan_out\[$k\]")} {
-      fail chains "chain $k leaves u_slice3 for [lrange $end 0 1], not scan_out\[$k\]"
+    if {$end eq "broken"} continue
+    lappend lengths $top_flops
+    if {[lindex $end 0] ne "port" || [lindex $end 1] ne "scan_out\[$k\]"} {
+      fail chains "chain $k leaves the top's flops for [lrange $end 0 1], not scan_out\[$k\]"
     }
   }
 }

@@ -46,7 +46,7 @@ reason = "scan shift uses the same reset synchronisers, which are not on the cha
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
