@@ -151,9 +151,10 @@ through the ECO. The rules at the slice boundary are:
   384 ps (40% of the period) each way from the top. The budgets derived from
   the top's placed paths and their check by flat timing are not yet measured.
 
-Scan chain k enters at ``scan_in[k]``, runs through the top's own flops, then
-through chain k of ``u_slice0`` to ``u_slice3``, and leaves at
-``scan_out[k]``. Chain lengths are not yet measured.
+Scan chain k enters at ``scan_in[k]``, runs through chain k of ``u_slice0`` to
+``u_slice3``, then through the top's own flops, and leaves at ``scan_out[k]``.
+A chain holds about 3,570 flops (586 at the top and 745 or 746 in each slice,
+run 008), and odd chains invert.
 
 Power
 -----

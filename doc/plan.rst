@@ -255,11 +255,15 @@ gated flop would miss its synchronous reset.
 Test
 ~~~~
 
-Every flop is a scan flop except the flops of the reset synchronisers. Each
-slice has 8 chains. Top chain k runs through the top's own flops, then chain k
-of ``u_slice0`` to ``u_slice3``, to ``scan_out[k]``. The RTL carries the scan
-ports with ``scan_out`` tied low, and the chains are stitched by location in
-layout. A lockup latch separates ``clk`` and ``axi_clk`` flops wherever a chain
+Every flop is a scan flop except the asynchronously cleared flops of the reset
+synchronisers. Each slice has 8 chains of 745 or 746 flops. Top chain k enters
+at ``scan_in[k]``, runs through chain k of ``u_slice0`` to ``u_slice3``, then
+through about 586 of the top's own flops to ``scan_out[k]``. The slices come
+first because the RTL already connects ``scan_in`` to ``u_slice0`` and each
+slice to the next, so after stitching every slice scan input keeps the driver
+that the RTL gives it, and equivalence can compare the slice pins. The RTL
+carries the scan ports with the slice's ``scan_out`` tied low, and the chains
+are stitched by location in layout. A lockup latch separates ``clk`` and ``axi_clk`` flops wherever a chain
 passes from one to the other. In mode ``shift`` both clocks run at 10 ns and
 ``scan_en`` is 1.
 
