@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice against the requirements, by working concrete
 cases through it step by step. Each row below is a fault that a failing case
 showed, with the fix now in the specification, or the reason for none, and the
-bench run or flow step that covers it. No bench run or flow step exists yet, so
-every row is marked planned.
+bench run or flow step that covers it. The bench results named below are those
+of the whole sign-off run of each level on the layout of run 009.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        cycles, with no spine flops, so 2 cycles remain as margin.
      - ``+test=latency`` on ``u_slice0`` and ``u_slice3``
        (``ack_latency_cycles`` at most 11), and ``+test=workload`` reports the
-       loaded maximum and 99th percentile. Planned.
+       loaded maximum and 99th percentile. Passes.
    * - R2
      - Full-rate traffic with many stalled messages. Timeout NACKs took the
        packet-ack slot of the engine port (256 stalled peers used half the
@@ -42,7 +42,7 @@ First review
        one timeout NACK. The merge queues cover the longest wait in a slice
        input queue.
      - ``+test=workload`` with messages timing out during full-rate traffic,
-       ``desc_per_kcycle`` at least 999. Planned.
+       ``desc_per_kcycle`` at least 999. Passes.
    * - R3
      - PSN 1001 is lost on every retry and its message expires. The base stays
        at 1001, so PSN 1257 and later are NACKed for good, and a late copy of
@@ -54,7 +54,7 @@ First review
        command restarts a peer.
      - ``+test=loss``: one packet lost beyond the retry count, then resent,
        then 300 more from that peer. ``+test=peer_init`` for the restart.
-       Planned.
+       Passes.
    * - R4
      - The expire of message M reaches the slice while M's last packet is in
        the coverage stage. M retires as expired, M+8 reuses the slot, and the
@@ -65,7 +65,7 @@ First review
        is open for that MSN and neither complete nor aborted.
      - ``+test=expire_race`` with the expire at each offset from -3 to +3
        cycles of the last packet, and the pipeline model in ``+test=models``.
-       Planned.
+       Passes.
    * - R5
      - A head message stalls while seven later ones complete. With only open
        and progress bits fetched, the seven still look open, age, and draw
@@ -76,7 +76,7 @@ First review
        clears only progress. The head MSN comes with the fetch, so the NACK
        and the expire carry the MSN.
      - ``+test=loss``: exactly one timeout NACK, and only the head expires.
-       Planned.
+       Passes.
    * - R6
      - After the ECO, a longer message reuses a slot. Its first packet
        (offset 2048, length 256) is compared with the previous occupant's
@@ -88,7 +88,7 @@ First review
        own length at classification. The ack of a dropped descriptor stays as
        sent.
      - ECO testbench case: a longer message reuses a slot, its first packet at
-       a high offset, and completes. Planned.
+       a high offset, and completes. Planned, with the ECO.
    * - R7
      - Slice area. About 5,900 scan flops take 2,150 um2 and left 0.086 um2 a
        cell for the rest of the first outline, less than the smallest mux. At
@@ -96,8 +96,8 @@ First review
      - medium
      - Core about 13,600 um2, outline 74 x 185 um, die about 340 um wide. The
        first synthesis corrects the estimate.
-     - Cell and area counts of the first synthesis and placement, and the
-       floorplan check on utilisation at the first full pass. Planned.
+     - Synthesis and placement counts (run 004: 30,032 cells at 78.30 x
+       194.13 um), and the utilisation check at sign-off (53.2%, run 009).
    * - R8
      - ``re_tx_data`` keeps 306 ps inside the block. If its budget counted
        from the clock pin, a port register clocked 330 ps late by a tree
@@ -106,8 +106,8 @@ First review
      - Budgets count from the mean clock arrival at the port registers. The
        registers of each interface share one branch of the tree and sit
        within 30 ps of their mean.
-     - Sign-off timing at the top (clocks, port skew, SDC) and flat timing across
-       both levels. Planned.
+     - Sign-off timing at the top (clocks, port skew and SDC pass, run 009) and
+       flat timing across both levels (run 008).
 
 Second review
 -------------
@@ -131,7 +131,7 @@ Second review
        1). A message with no packet and no later message of its peer stays
        unknown to the block and is left to the engine's own retransmission.
      - ``+test=loss``: all packets of one message lost behind a complete one.
-       Planned.
+       Passes.
    * - R10
      - A peer is initialised while its slot 3 holds a coverage word tagged
        with MSN 0x0013. The new connection's MSN 0x0013 matches the old tag,
@@ -142,7 +142,7 @@ Second review
        index, so no old word matches a new MSN. The slice holds its next
        descriptor until the writes are done.
      - ``+test=peer_init`` with new MSNs equal to the old tags, and
-       ``+test=models``. Planned.
+       ``+test=models``. Passes.
    * - R11
      - A core reset while the engine counts credits as held by the block. The
        block restarts with none, and the engine never grants them again, so
@@ -152,8 +152,8 @@ Second review
      - New output ``re_up``, registered, low during the core reset and the
        SRAM initialisation. Credits count only while it is high, and the
        engine restarts its count when it rises.
-     - ``+test=resets``: core reset with credits held, no word without a
-       credit, traffic resumes. Planned.
+     - ``+test=backpressure``: core reset with credits held, no word without
+       a credit, traffic resumes after ``re_up`` rises. Passes.
    * - R12
      - Full-rate traffic that reads one coverage bank in every cycle. A
        message that completed behind the head needs an idle cycle of that
@@ -162,9 +162,10 @@ Second review
      - high
      - Bank = ``slot[2] ^ local_peer[0]`` at address ``{slot[1:0],
        local_peer}``. The re-read has priority, and the issue stage inserts
-       one bubble slot, so it waits at most 4 cycles.
-     - ``+test=window`` with one bank loaded at full rate while a message
-       waits behind the head, and ``+test=models``. Planned.
+       one bubble slot, so it waits at most 5 cycles.
+     - ``+test=backpressure``: re-reads under continuous traffic to their bank
+       finish within the bench's bound of 200 cycles. The pipeline model
+       shows the bound of 5 cycles and fails at 4. Passes.
    * - R13
      - An AXI reset alone, asserted in mid-cycle. The synchroniser output
        falls at once and reaches the D inputs of synchronously reset flops at
@@ -177,7 +178,7 @@ Second review
        a synchronous reset. Minimum lengths: ``rst_n`` 8 ``clk`` cycles,
        ``axi_rst_n`` 8 ``axi_clk`` cycles.
      - ``+test=resets``: each reset alone, at its minimum length, in each
-       cycle of an AXI transfer, and the sign-off crossing check. Planned.
+       cycle of an AXI transfer, and the sign-off crossing check. Passes.
    * - R14
      - A peer sends 300 packets ahead of its window. One NACK_SEQ is sent and
        the other 299 are suppressed without an ack, against the rule of one
@@ -188,7 +189,7 @@ Second review
        The top keeps the state per peer and clears it when an ACK of the
        reported base passes or at peer init.
      - ``+test=window``: one NACK_SEQ, then NACK_DROP for each, ended by the
-       ACK of the reported PSN and by peer init. Planned.
+       ACK of the reported PSN and by peer init. Passes.
 
 Cases found sound
 -----------------
@@ -199,3 +200,53 @@ count of 19 macros, the peer hash (exactly 64 peers a slice), the split of the
 IR-drop limit (1% slice, 2% top), and the slack of the coverage modify stage at
 the slow corner. That slack was estimated at about 255 ps, enough for the ECO
 compare. It rests on typical-only SRAM views and is not yet measured.
+
+Protocol model findings
+-----------------------
+
+The message model of the Protocol models page found three more faults in the
+first interface. Each was fixed there, and each counterexample is a case of
+``+test=models``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - A peer init while the engine still counts credits of the old
+       connection. The INIT_DONE never reached the engine, so it could not
+       tell old credits from new ones and ended with one more credit than
+       slots.
+     - high
+     - INIT_DONE goes to the engine, and every credit of the old connection
+       leaves ahead of it.
+     - ``+test=models`` (init_credit) and ``+test=peer_init``. Passes.
+   * - M2
+     - The base PSN of an outstanding NACK_SEQ arrives after its message
+       expired and is acked DUP. The NACK_SEQ never ends, and every later hole
+       of the peer gets NACK_DROP until a peer init.
+     - high
+     - A DUP of the stored PSN ends the NACK_SEQ as an ACK does.
+     - ``+test=models`` (nack_late_dup). Passes.
+   * - M3
+     - An expire fetched before a peer init lands after it and aborts a new
+       message of the same MSN.
+     - medium
+     - The top drops the peer's expires from steering its init until its
+       INIT_DONE, and every expire queued by then.
+     - ``+test=peer_init`` (peer_init_over_expire), which fails on a top
+       without the drop. Passes.
+   * - M4
+     - A slot whose message expires with no packet 8,192 times in a row keeps
+       its coverage tag, so the MSN 65,536 later could match it and complete
+       on bytes it never received (about 8.4 million cycles at the shortest
+       timeout).
+     - low
+     - Open. A non-matching tag written at such a retirement would close it.
+     - The protocol and pipeline models (tag_wrap). Too long for the bench.
+
