@@ -223,8 +223,9 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 
 # DOMAIN ORDER
 # Within a chain the flops of the main clock come first, since at the top the chain arrives from the
-# slices on that clock, and each other clock's flops follow in a run of their own. Every run but a
-# closing main-clock run ends on a lockup latch of its clock.
+# slices on that clock, and each other clock's flops follow in a run of their own. Every run but the last
+# ends on a lockup latch of its clock. The last run goes straight to the scan output, because a latch
+# there would hold the data for half a cycle and miss the port's budget.
 proc domain_runs {members} {
   global main_clock
   set runs {}
@@ -303,7 +304,7 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     lappend clocks $clock
     incr run_index
-    if {$run_index < [llength $runs] || $clock ne $main_clock} {
+    if {$run_index < [llength $runs]} {
       set clock_net [[$inst findITerm CLK] getNet]
       set latch [new_cell $lockup_cell scan_lockup_${k}_$run_index {*}$position]
       [$latch findITerm D] connect $previous
