@@ -297,7 +297,8 @@ module rsm_tb;
       core_quiet = 0;
     end
 
-    if (re_up === 1'b1 && !re_up_seen) begin
+    // re_up starts random in a gate-level run, so a rise counts only once the reset has acted
+    if (checks_on && re_up === 1'b1 && !re_up_seen) begin
       re_up_rise_cycle = cycle;
       model.init_done = 1;
       core_in_reset = 0;
@@ -3481,8 +3482,8 @@ module rsm_tb;
 
   // MAIN
   initial begin
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
     desc_valid = 1'b0;
     desc_data = '0;
     cmp_ready = 1'b0;
@@ -3576,7 +3577,13 @@ module rsm_tb;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     started = 1;
+
+    // Both resets fall a quarter period in, before the first clk edge. Asserted at time 0, a reset
+    // that starts low would give the synchronisers no falling edge, and a random start then delays
+    // the synchronised reset by one edge against the bench's count.
     #(quarter_ns);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
     tick(20);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;

@@ -183,8 +183,23 @@ module rsm_slice_ack (
     end
   end
 
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
   // The INIT_DONE from classification is held, never sent in the same cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) init_held_q |-> ~packet_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) init_arrives |-> packet_base == packet_psn);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) init_held_q |-> ~packet_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) init_arrives |-> packet_base == packet_psn);
 
 endmodule

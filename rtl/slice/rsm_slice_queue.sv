@@ -115,7 +115,22 @@ module rsm_slice_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) desc_valid |-> !in_valid_q | in_taken);
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen_q) desc_valid |-> !in_valid_q | in_taken);
 
   // DESCRIPTOR CREDITS
   // Eight credits leave after initialisation, then one for each descriptor issued.

@@ -64,8 +64,23 @@ module rsm_top_queue #(
   assign head_data  = entries[read_pointer];
 
   // CHECKS
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
   // Senders are held back by credits, so a push into a full queue is a credit fault.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count != DEPTH[POINTER:0]) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q) push |-> (count != DEPTH[POINTER:0]) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q) pop |-> head_valid);
 
 endmodule

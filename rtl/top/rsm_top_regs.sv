@@ -328,9 +328,24 @@ module rsm_top_regs (
   end
 
   // CHECKS
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
   // A slice answers a register read in the second cycle after the read is on its pins.
   for (genvar s = 0; s < 4; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q)
                      $past(cfg_valid[s] && !cfg_write, 2) |-> cfg_rvalid[s]);
   end
 

@@ -406,10 +406,25 @@ module rsm_top_sweeper (
   end
 
   // CHECKS
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
   // The word and the fetch answer meet only if the slice answers in exactly two cycles.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q)
                    stage3.valid |-> tok_rsp_valid[stage3.slice]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q)
                    !(stage2.valid && result_valid && (stage2.slice[1] == result_bank)));
 
 endmodule
