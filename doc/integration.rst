@@ -153,9 +153,10 @@ through the ECO. The rules at the slice boundary are:
 
 Scan chain k enters at ``scan_in[k]``, runs through chain k of ``u_slice0`` to
 ``u_slice3``, then through the top's own flops, and leaves at ``scan_out[k]``.
-A chain holds 3,566 to 3,571 flops (586 or 587 at the top and 745 or 746 in
-each slice, measured by the scan-shift check on the layout of run 008). Each
-chain may invert, because the kit's scan flops have only an inverted output.
+A chain holds 3,534 or 3,535 flops (590 or 591 at the top and 736 in each
+slice), as the scan-shift check measured on the layout of run 009. A chain may
+invert, because the kit's scan flops have only an inverted output (chain 7
+does).
 
 Power
 -----

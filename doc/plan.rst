@@ -256,9 +256,9 @@ Test
 ~~~~
 
 Every flop is a scan flop except the asynchronously cleared flops of the reset
-synchronisers. Each slice has 8 chains of 745 or 746 flops. Top chain k enters
-at ``scan_in[k]``, runs through chain k of ``u_slice0`` to ``u_slice3``, then
-through about 586 of the top's own flops to ``scan_out[k]``. The slices come
+synchronisers. Each slice has 8 chains of 736 flops. Top chain k enters at ``scan_in[k]``, runs
+through chain k of ``u_slice0`` to ``u_slice3``, then through 590 or 591 of
+the top's own flops to ``scan_out[k]`` (run 009). The slices come
 first because the RTL already connects ``scan_in`` to ``u_slice0`` and each
 slice to the next, so after stitching every slice scan input keeps the driver
 that the RTL gives it, and equivalence can compare the slice pins. The RTL
@@ -543,16 +543,24 @@ pipeline, port and queue registers             about 750
 total                                          about 5,900
 ============================================== ========
 
-Cell counts are filled in by the runs that make them.
+Cell counts, without taps and fillers, from the runs that made them (first
+synthesis and placement run 004, routing run 009):
 
 ================= ======= ======= ================ ================ ================
 level             planned ceiling first synthesis  placed           routed
 ================= ======= ======= ================ ================ ================
-``rsm_slice``     23,000  46,000  not yet measured not yet measured not yet measured
-``rsm_top`` own   14,000  28,000  not yet measured not yet measured not yet measured
-unique            37,000          not yet measured not yet measured not yet measured
-as placed         106,000         not yet measured not yet measured not yet measured
+``rsm_slice``     23,000  46,000  27,782           30,032           29,062
+``rsm_top`` own   14,000  28,000  11,611           13,905           16,802
+unique            37,000          39,393           43,937           45,864
+as placed         106,000         122,739          134,033          133,050
 ================= ======= ======= ================ ================ ================
+
+The slice is about 26% over its estimate. Most of it is the completion window
+(about 14,900 cells synthesised alone), whose 64-way read multiplexers cost
+about 80 cells a bit, and about 2,000 inverters come from the kit's scan flop,
+which has only an inverted output. Changing ``SLOTS`` cannot bring the count
+to the estimate, because only 8 qualifies and the multiplexers do not scale
+with it. Both levels stay inside their ceilings.
 
 The ceilings are those of the sign-off limits, twice each estimate. The top's
 own flops are estimated at about 3,600, most of them in the ack and completion
