@@ -118,6 +118,22 @@ $(BUILD)/rsm_slice/rsm_slice.typical.lib: $(BUILD)/rsm_slice/views.sum
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS) $(BUILD)/rsm_slice/rsm_slice.typical.lib
 
+# HAND-OFF VIEWS
+# What chip integration takes from each level: GDS, routed netlist, SPEF and the constraints of both modes,
+# and for the hardened slice also its abstract and a timing view at each corner.
+HANDOFF_rsm_slice = rsm_slice.gds rsm_slice.v rsm_slice.spef rsm_slice.lef \
+  rsm_slice.slow.lib rsm_slice.typical.lib rsm_slice.fast.lib
+HANDOFF_rsm_top = rsm_top.gds rsm_top.v rsm_top.spef
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(HANDOFF_$(level)))) $(BUILD)/rsm_slice/rsm_slice.typical.lib
+	mkdir -p $(BUILD)/views/rsm_slice $(BUILD)/views/rsm_top
+	cp $(addprefix $(BUILD)/rsm_slice/,$(HANDOFF_rsm_slice)) $(BUILD)/views/rsm_slice/
+	cp $(addprefix $(BUILD)/rsm_top/,$(HANDOFF_rsm_top)) $(BUILD)/views/rsm_top/
+	cp constraints/rsm_slice.func.sdc constraints/rsm_slice.shift.sdc $(BUILD)/views/rsm_slice/
+	cp constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc $(BUILD)/views/rsm_top/
+	ls -l $(BUILD)/views/rsm_slice $(BUILD)/views/rsm_top
+
 # PICTURE
 .PHONY: picture
 picture: $(BUILD)/$(LEVEL)/$(DB_finish).def
@@ -262,6 +278,7 @@ signoff: lock
 	$(MAKE) --no-print-directory finish LEVEL=rsm_slice
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory finish LEVEL=rsm_top
+	$(MAKE) --no-print-directory views
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
 	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
