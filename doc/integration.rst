@@ -148,8 +148,9 @@ through the ECO. The rules at the slice boundary are:
   every crossing,
 * the channels between slices are 10 um wide and hold no standard cells,
 * every slice port is registered inside the slice, with first budgets of
-  384 ps (40% of the period) each way from the top. The budgets derived from
-  the top's placed paths and their check by flat timing are not yet measured.
+  384 ps (40% of the period) each way from the top. Flat timing of run 009
+  leaves at least 142 ps of setup and 38 ps of hold at FF on every group of
+  slice pins, so these budgets stand.
 
 Scan chain k enters at ``scan_in[k]``, runs through chain k of ``u_slice0`` to
 ``u_slice3``, then through the top's own flops, and leaves at ``scan_out[k]``.
@@ -169,25 +170,29 @@ counts 3 mW (57 mW for the 19). The block's total power is not yet measured.
 Hand-off views
 --------------
 
-``make views`` is planned to build the views of every level from a clean
-checkout into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``,
-``rsm_top``, ``rsm_slice_eco`` or ``rsm_top_eco``. None of them is committed.
-Neither the target nor the views exist yet.
+``make views`` collects the views of both levels into ``build/views/LEVEL/``
+(LEVEL is ``rsm_slice`` or ``rsm_top``) after ``make signoff`` or the layout
+targets have built them. None of them is committed.
 
 ================= ============================================ ====================================
-view              contents                                     planned file
+view              contents                                     file
 ================= ============================================ ====================================
 GDS               layout, slices merged at the top             ``LEVEL.gds``
-LEF               abstract: outline, pins, obstructions        ``LEVEL.lef``
-Liberty           timing model, one file per corner (SS, TT,   ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,
-                  FF)                                          ``LEVEL_FF.lib``
+LEF               abstract of the slice: outline, pins,        ``rsm_slice.lef``
+                  obstructions
+Liberty           timing model of the slice, one file per      ``rsm_slice.slow.lib``,
+                  corner (SS, TT, FF)                          ``rsm_slice.typical.lib``,
+                                                               ``rsm_slice.fast.lib``
 netlist           routed netlist with scan chains              ``LEVEL.v``
 SPEF              extracted parasitics                         ``LEVEL.spef``
 SDC               constraints per mode                         ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
 ================= ============================================ ====================================
 
+The top is the block's outermost level, so no abstract or timing model is
+written for it. The ECO levels are not built yet.
+
 ASAP7 has one set of extraction rules, so each level has one SPEF. The
 Liberty views are written one corner at a time, from constraints without the
 driving cell of the ports. The hand-over also includes the slice budgets and
-the flat timing results across both levels, which stand in the run records,
-and the routed ECO database. None of these exists yet.
+the flat timing results across both levels, which stand in the run records
+(run 009). The routed ECO database does not exist yet.

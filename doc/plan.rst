@@ -293,7 +293,8 @@ outline 74 x 185 um (1:2.5)                 13,690
 On the estimate the outline is at 52.7%. The flop count comes from the state
 (section Size). The other cells are taken at 0.109 um2 each, between a small
 NAND and an AO22. Utilisation is measured on the placed design, cells and
-macros over core area, and is not yet measured.
+macros over core area. The outline grew to 78.30 x 194.13 um once the real
+cell area was known (run 004), and the routed slice is at 53.2% (run 009).
 
 All 388 signal pins sit on the south edge, in the order of Interface, section
 Slice level, from west to east: acks (66), descriptors (106), tokens (59),
@@ -373,7 +374,8 @@ bump lands on a strap of its rail. A bump feeds its strap over the width of its
 pad.
 
 Every SRAM counts 3 mW, 12 mW a slice and 57 mW in all. The logic's power
-comes from the activity of the sustained workload and is not yet measured.
+comes from the activity of the sustained workload. At the typical corner the
+slice draws 30.3 mW, of which 26.6 mW are its SRAMs (run 009).
 
 Port budgets
 ------------
@@ -421,17 +423,26 @@ budgets are derived from the top's placed paths to the worst of the four
 instances and confirmed by flat timing across both levels with extracted
 parasitics.
 
-=================================== ========= ====== ================ ===========
-interface                           direction first  top placed paths flat timing
-=================================== ========= ====== ================ ===========
-acks, ``ack_credit``                out, in   384 ps not yet measured not yet run
-descriptors, ``desc_credit``        in, out   384 ps not yet measured not yet run
-tokens                              in, out   384 ps not yet measured not yet run
-configuration, ``err_status``       in, out   384 ps not yet measured not yet run
-``rst_n``                           in        384 ps not yet measured not yet run
-``scan_in``, ``scan_out``           in, out   384 ps not yet measured not yet run
-completions, ``cmp_credit``         out, in   384 ps not yet measured not yet run
-=================================== ========= ====== ================ ===========
+Flat timing of run 009 (``flow/flat_timing.tcl``, both levels linked with
+their extracted parasitics, mode ``func``) gives the worst slack of the paths
+through each group of slice pins:
+
+=================================== ========= ====== ============ =========== ===========
+interface                           direction budget setup, SS    hold, SS    hold, FF
+=================================== ========= ====== ============ =========== ===========
+acks, ``ack_credit``                out, in   384 ps +205.3 ps    +118.5 ps   +56.4 ps
+descriptors, ``desc_credit``        in, out   384 ps +192.1 ps    +122.6 ps   +47.1 ps
+tokens                              in, out   384 ps +168.8 ps    +173.8 ps   +89.4 ps
+configuration, ``err_status``       in, out   384 ps +182.0 ps    +149.9 ps   +66.5 ps
+``rst_n``                           in        384 ps +487.3 ps    +174.0 ps   +66.4 ps
+``scan_in``, ``scan_out``           in, out   384 ps +142.7 ps    +93.3 ps    +38.3 ps
+completions, ``cmp_credit``         out, in   384 ps +188.4 ps    +101.0 ps   +46.0 ps
+=================================== ========= ====== ============ =========== ===========
+
+Every interface keeps at least 142 ps of setup across the boundary, so the
+first budget of 384 ps each way stands as the slice's budget. The flat run
+passes in both modes, with worst setup +36.4 ps (inside the slices) and worst
+hold +9.5 ps at FF.
 
 Timing margins
 --------------
