@@ -139,10 +139,10 @@ u_slice3   259        62.5       R0
 ========== ========== ========== ===========
 
 Positions are planned and are snapped to the row grid by the floorplan script.
-The slice outline is about 74 x 185 um and stays frozen from RTL freeze on,
+The slice outline is 78.30 x 194.13 um and stays frozen from RTL freeze on,
 through the ECO. The rules at the slice boundary are:
 
-* every signal pin is on the south edge, facing the spine, on M3 and M5,
+* every signal pin is on the south edge, facing the spine, on M5,
 * the slice routes signals on M1 to M6 and the top routes no signal over it,
 * the slice's supply pins are its M6 straps, which the top's M7 straps meet at
   every crossing,
