@@ -8,3 +8,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 005,rsm_top,route,88.6,0,10.0,0,0,2931.6,,15838,netlist cabb0465; axi_clk root delay; sign-off setup +91.6 hold +10.2 ps; IR 1.07%; DRC and LVS clean; flat func setup +48.0 hold +8.4 ps
 008,rsm_slice,route,36.4,0,9.4,0,0,4737.3,53.21,29062,committed RTL d8a32b5; netlist bbe019a5; final netlist proved equal to the RTL; sign-off setup +44.3 hold +6.4 ps; IR 0.76%; DRC and LVS clean
 008,rsm_top,route,72.1,0,10.1,0,0,3072.5,,17151,committed RTL; netlist 6932b70f; hold repaired on extracted wires; sign-off setup +74.7 hold +11.4 ps (--only); flat func setup +36.4 hold +10.1 ps
+009,rsm_slice,signoff,44.3,0,6.4,0,0,4674.5,53.21,29062,frozen RTL 81feff4; netlist bbe019a5 (layout as run 008); SIGNOFF PASS; IR 0.764%; coverage 99.7/99.6%; mutants 93.3/85.0%
+009,rsm_top,signoff,94.3,0,9.4,0,0,3054.0,,16802,scan chains through the slices first; no lockup latch before scan_out; SIGNOFF PASS; IR 1.077%; flat func setup +36.4 hold +9.5 ps

@@ -22,16 +22,16 @@ rsm_top,bench_cycles,27120
 rsm_top,bench_desc_per_kcycle,1000
 rsm_top,bench_loaded_ack_latency_max,30
 rsm_top,bench_loaded_ack_latency_p99,25
-rsm_top,cell_area_um2,2983.65
+rsm_top,cell_area_um2,2983.39
 rsm_top,core_area_um2,18639.9
 rsm_top,die_area_um2,89145.8
 rsm_top,excepted_endpoints,16
 rsm_top,exceptions,6
-rsm_top,hold_slack_ns,-0.015973
+rsm_top,hold_slack_ns,0.009437
 rsm_top,max_delays_ns,0.96
 rsm_top,period_ns,0.96
-rsm_top,power_mw,146.905
-rsm_top,setup_slack_ns,0.074198
+rsm_top,power_mw,146.946
+rsm_top,setup_slack_ns,0.094328
 rsm_top,synth_cells,11885
 rsm_top,timed_endpoints,21278
-rsm_top,wire_length_um,264389
+rsm_top,wire_length_um,266802
