@@ -105,5 +105,9 @@ and 4.59% of the top's, channels 10.26 um, utilisation 53.21%), ``make
 scan-shift`` at both levels (slice 8 chains of 736 flops; top 8 chains of
 3,534 or 3,535 flops, chain 7 inverting), the floorplan check on the top's
 stitched database, and ``make flat-timing`` (func setup +36.4 ps, hold +9.5 ps
-at FF; shift passes) all passed. The four-state check was last run on run 008
-and was not repeated here.
+at FF; shift passes) all passed, and the floorplan check passed on the
+top's placement. ``make check-xprop`` passed afterwards at both levels on the
+frozen RTL and its netlists, but with ``THREADS=2``, which made the layouts
+again: the layout depends on the thread count, which every stage's stamp
+holds, so its final netlists are not the signed-off ones. The signed-off
+layouts were made with the default of four threads.
