@@ -107,7 +107,8 @@ scan-shift`` at both levels (slice 8 chains of 736 flops; top 8 chains of
 stitched database, and ``make flat-timing`` (func setup +36.4 ps, hold +9.5 ps
 at FF; shift passes) all passed, and the floorplan check passed on the
 top's placement. ``make check-xprop`` passed afterwards at both levels on the
-frozen RTL and its netlists, but with ``THREADS=2``, which made the layouts
-again: the layout depends on the thread count, which every stage's stamp
-holds, so its final netlists are not the signed-off ones. The signed-off
-layouts were made with the default of four threads.
+frozen RTL and its netlists. It ran with ``THREADS=2``, and since the thread
+count is part of every stage's stamp, the layout stages ran again; the top's
+final DEF came out byte for byte as signed off. A rebuild with the default
+four threads then gave both levels' final DEF files byte for byte as signed
+off. The GDS files were streamed again and not compared.
