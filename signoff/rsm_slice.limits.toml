@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 78.30 x 194.13 um for 53% utilisation
+max = 15201

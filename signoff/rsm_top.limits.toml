@@ -90,3 +90,7 @@ min = 999
 [[goal]]
 figure = "bench_ack_latency_cycles"  # FIGURE ack_latency_cycles, from the directed latency run
 max = 11
+
+[[goal]]
+figure = "die_area_um2"              # four slices, 10 um channels and the spine: 356.94 x 249.75 um
+max = 89146
