@@ -331,6 +331,66 @@ reaches the window (within 3 cycles of its arrival in the slice), which still
 gives its completion and credit, and that credit reaches the engine before the
 INIT_DONE. The slice issues no descriptor while its INIT_DONE waits.
 
+Length check (ECO)
+~~~~~~~~~~~~~~~~~~
+
+The ECO build of the slice (``rsm_slice_eco``, and ``rsm_top_eco`` with it)
+adds one check to the coverage update. The frozen build does not have it.
+
+A packet that reaches the coverage update (in the message window, new and well
+formed, so acked ACK) reads its message's coverage word. When the word's MSN
+tag equals the packet's MSN, the message is already open and its word holds
+the ``msg_len`` recorded at opening (``L``). The packet is then dropped when
+``offset + length > L``. Both sides are unsigned 24-bit values: the sum fits
+in 24 bits because a well-formed descriptor has ``offset + length <=
+msg_len``.
+
+When the tag differs, the packet opens the message and records its own
+``msg_len``, which it has already passed at classification, so an opening
+packet is never dropped by this check. This holds when the slot held an older
+message of another length, after a peer init and after the reset
+initialisation, since those words carry tags that match no MSN.
+
+The word read is always the one left by every earlier packet of the slice. A
+slice starts a descriptor at most every other cycle, and an earlier packet's
+coverage write is captured at the rising edge before the later packet's read.
+The second packet of a message, one slot behind the packet that opened it, is
+therefore compared with the length that its own message recorded and never
+with the previous occupant's. There is no forwarding path.
+
+A dropped packet leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - after the drop
+   * - packet ack
+     - ACK, already sent at classification; no second ack
+   * - bitmap and window base
+     - the PSN stays received and the base advances over it as for any new
+       packet, so a resend of it is acked DUP and adds no bytes
+   * - coverage word
+     - unchanged; its bytes are not added
+   * - message window
+     - unchanged: no completion and no progress bit for the slot, so the
+       message completes only if its other packets cover exactly ``L``, and
+       otherwise times out and expires
+   * - slice counters
+     - ``DESC`` and ``ACKS`` count it as at classification; ``ERRORS``
+       does not
+   * - ``err_status``
+     - set at the second rising edge after the cycle of the packet's
+       coverage read, which is the cycle in which its ack is on
+       ``ack_valid`` when the slice's ack queue is empty; seen in
+       ``ERR_STATUS`` by any later read
+
+A drop and an ``ERR_STATUS`` clear that reach the slice's error-status bit in
+one cycle leave it set, as a descriptor error does. A core reset clears the bit
+and loses a drop still in the pipeline. A packet of a message that has expired
+but not retired is checked like any other, and the message still retires
+expired.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -353,7 +413,8 @@ Where requests meet
        command is steered until its INIT_DONE reaches the top, and every
        expire already queued at that point, so no expire of the old
        connection reaches a message of the new one
-   * - a descriptor error and an ``ERR_STATUS`` clear in one cycle
+   * - a descriptor error or a length drop (ECO) and an ``ERR_STATUS`` clear
+       in one cycle
      - the bit stays set
    * - an expire whose slot differs from ``msn[2:0]``
      - ignored
@@ -615,4 +676,5 @@ Slice registers (``cfg_addr``):
      - NACK_ERR sent
    * - 7
      - ``ERR_STATUS``
-     - [0] sticky error-status bit, write 1 to clear
+     - [0] sticky error-status bit (descriptor errors and, in the ECO
+       build, length drops), write 1 to clear
