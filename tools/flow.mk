@@ -24,8 +24,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 # $(call synthesize,LEVEL)
 define synthesize
 	mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
-	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE="$(DONT_USE)" SDC=constraints/$(1).func.sdc \
+	LEVEL=$(1) TOP=$(or $(TOP_$(1)),$(1)) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE="$(DONT_USE)" SDC=$(or $(SDC_$(1)),constraints/$(1).func.sdc) \
 	  gatesyn --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log || true
@@ -39,11 +39,11 @@ define layout_stage
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# $(call layout_script,LEVEL,SCRIPT,LOG,VARIABLES)
+# $(call layout_script,LEVEL,SCRIPT,LOG,VARIABLES[,BUILD_FOLDER])
 define layout_script
-	mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(4) laypnr -exit -threads $(THREADS) $(2) \
-	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	mkdir -p $(or $(5),$(BUILD)/$(1))/logs
+	LEVEL=$(1) BUILD_DIR=$(or $(5),$(BUILD)/$(1)) THREADS=$(THREADS) $(4) laypnr -exit -threads $(THREADS) $(2) \
+	  > $(or $(5),$(BUILD)/$(1))/logs/$(3).log 2>&1 || { tail -30 $(or $(5),$(BUILD)/$(1))/logs/$(3).log; exit 1; }
 endef
 
 # SIMULATION

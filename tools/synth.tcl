@@ -1,4 +1,3 @@
-set level $env(LEVEL)
 set build $env(BUILD_DIR)
 file mkdir $build/reports
 
@@ -17,7 +16,7 @@ set_dont_use $env(DONT_USE)
 foreach box $env(BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $level {*}$env(RTL_FILES)
+read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 
 # Registers keep the names and values of the RTL, so that the equivalence and RTL checks pair them one to one.
 set_design_rules -same_polarity
