@@ -44,8 +44,8 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
 # $(call synth_rules,LEVEL)
 define synth_rules
-$(BUILD)/$(1)/synth.sum: FORCE
-	$$(call stamp,$(RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/flow.mk,$$(TOOL_VERSIONS) $(CELL_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
+$(BUILD)/$(1)/synth.sum: $(if $(SDC_$(1)),$(ECO_DIR)/patched) FORCE
+	$$(call stamp,$(RTL_$(1)) $(or $(SDC_$(1)),constraints/$(1).func.sdc) $(SYNTH_SCRIPT) tools/flow.mk,$$(TOOL_VERSIONS) $(CELL_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$$(call synthesize,$(1))
@@ -171,24 +171,38 @@ BENCH_TOP := $(call json_value,$(DESIGN_rsm_top),['bench']['top'])
 BENCH_FILES := $(call json,$(DESIGN_rsm_top),['bench']['files'])
 BENCH_INC := $(call json,$(DESIGN_rsm_top),['bench']['inc'])
 MACRO_MODELS = $(wildcard macros/*.sv)
-SIM_DIR = $(BUILD)/sim
 PERIOD_NS = 0.96
+
+# ECO=1 runs the bench of the patched copy.
+ECO ?= 0
+ifeq ($(ECO),1)
+SIM_DIR = $(BUILD)/sim_eco
+SIM_DESIGN = $(BUILD)/eco/design.json
+SIM_PREFIX = $(BUILD)/eco/src/
+SIM_PATCHED = $(BUILD)/eco/patched
+else
+SIM_DIR = $(BUILD)/sim
+SIM_DESIGN = $(DESIGN_rsm_top)
+SIM_PREFIX =
+SIM_PATCHED =
+endif
 
 .PHONY: sim sim-verilator sim-four-state
 sim: sim-verilator sim-four-state
 
-$(SIM_DIR)/files.f: FORCE
+$(SIM_DIR)/files.f: $(SIM_PATCHED) FORCE
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(filter-out %.svh,$(SIM_SOURCES)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SIM_DIR)/runs.txt: $(DESIGN_rsm_top)
+$(SIM_DIR)/runs.txt: $(SIM_DESIGN) $(SIM_PATCHED)
 	mkdir -p $(SIM_DIR)
 	python3 -c "import json; print('\n'.join(json.load(open('$<'))['bench']['plusargs']))" > $@
 
-SIM_SOURCES = $(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t_R.sv $(RTL_rsm_top) $(BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(BENCH_INC)))
+SIM_SOURCES = $(addprefix $(SIM_PREFIX),$(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t_R.sv $(RTL_rsm_top) $(BENCH_FILES) \
+  $(wildcard $(addsuffix /*.svh,$(BENCH_INC))))
 
-$(SIM_DIR)/sources.sum: FORCE
+$(SIM_DIR)/sources.sum: $(SIM_PATCHED) FORCE
 	$(call stamp,$(SIM_SOURCES),$(shell verilator --version))
 
 $(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
@@ -389,6 +403,42 @@ check-targets-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_top/$(DB_f
 	grep "FAIL channels" $(CHECK_DIR)/bad/rsm_top/targets.rpt
 
 SIGNOFF_STEPS += check-scan-shift check-xprop check-targets
+
+# ECO
+# The length check is a patch on a copy of the sources, so that the frozen sources and their database still
+# rebuild as they were. The copy's design files name the copied sources, from the project's root.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_COPIED = rtl tb macros constraints design.json designs
+
+$(ECO_DIR)/src.sum: FORCE
+	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_DIR)/patched: $(ECO_DIR)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py --src $(ECO_SRC) --design design.json --out $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py --src $(ECO_SRC) --design designs/rsm_slice.json --out $(ECO_DIR)/rsm_slice.json
+	touch $@
+
+$(ECO_SRC)/%: $(ECO_DIR)/patched
+	@test -e $@
+
+$(ECO_DIR)/design.json $(ECO_DIR)/rsm_slice.json: $(ECO_DIR)/patched
+	@test -e $@
+
+.PHONY: eco-src
+eco-src: $(ECO_DIR)/patched
+
+# The ECO's slice is synthesised from the patched copy as rsm_slice_eco, with the ECO's constraints.
+RTL_rsm_slice_eco = $(addprefix $(ECO_SRC)/,$(RTL_rsm_slice))
+TOP_rsm_slice_eco = rsm_slice
+SDC_rsm_slice_eco = $(ECO_SRC)/constraints/rsm_slice.func.sdc
+MACRO_LIBS_rsm_slice_eco = $(MACRO_LIBS_rsm_slice)
+$(eval $(call synth_rules,rsm_slice_eco))
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the slice flow through its stitched global placement with the
