@@ -22,42 +22,42 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # PORT BUDGETS
-# As in functional mode, each group's budget is the top's delay outside its pins on the routed top, with 48 ps
+# As in functional mode, each group's budget is the top's delay outside its pins on two routed tops, with 48 ps
 # added to the maximum and 16 ps taken from the minimum. The scan inputs of the first slice come straight from
 # the top's scan ports, whose own budget is half the shift period.
 
 # SCAN
 set_input_delay {*}$core -max 5179 [get_ports scan_in[*]]
-set_input_delay {*}$core -min -1 [get_ports scan_in[*]]
+set_input_delay {*}$core -min -16 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 471 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 50 [get_ports scan_out[*]]
 
 # RESET
 set_input_delay {*}$core -max 334 [get_ports rst_n]
-set_input_delay {*}$core -min 27 [get_ports rst_n]
+set_input_delay {*}$core -min 20 [get_ports rst_n]
 
 # ACKS TO THE TOP
 set_output_delay {*}$core -max 513 [get_ports {ack_valid ack_data[*]}]
 set_output_delay {*}$core -min -21 [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$core -max 506 [get_ports ack_credit]
-set_input_delay {*}$core -min 68 [get_ports ack_credit]
+set_input_delay {*}$core -min 61 [get_ports ack_credit]
 
 # DESCRIPTORS
 set_input_delay {*}$core -max 638 [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$core -min 16 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core -min 4 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$core -max 299 [get_ports desc_credit]
 set_output_delay {*}$core -min 6 [get_ports desc_credit]
 
 # TOKENS
 set_input_delay {*}$core -max 631 [get_ports {tok_req_* tok_exp_*}]
-set_input_delay {*}$core -min 47 [get_ports {tok_req_* tok_exp_*}]
-set_output_delay {*}$core -max 550 [get_ports tok_rsp_*]
-set_output_delay {*}$core -min 6 [get_ports tok_rsp_*]
+set_input_delay {*}$core -min 35 [get_ports {tok_req_* tok_exp_*}]
+set_output_delay {*}$core -max 552 [get_ports tok_rsp_*]
+set_output_delay {*}$core -min 3 [get_ports tok_rsp_*]
 
 # CONFIGURATION
 set_input_delay {*}$core -max 493 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$core -min 30 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$core -max 599 [get_ports {cfg_rvalid cfg_rdata[*] err_status}]
+set_input_delay {*}$core -min 29 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$core -max 645 [get_ports {cfg_rvalid cfg_rdata[*] err_status}]
 set_output_delay {*}$core -min 2 [get_ports {cfg_rvalid cfg_rdata[*] err_status}]
 
 # COMPLETIONS TO THE TOP

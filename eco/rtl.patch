@@ -2,7 +2,7 @@ diff -ruN a/constraints/rsm_slice.func.sdc b/constraints/rsm_slice.func.sdc
 --- a/constraints/rsm_slice.func.sdc
 +++ b/constraints/rsm_slice.func.sdc
 @@ -65,10 +65,3 @@
- set_input_delay {*}$core -min -1 [get_ports scan_in[*]]
+ set_input_delay {*}$core -min -16 [get_ports scan_in[*]]
  set_output_delay {*}$core -max 471 [get_ports scan_out[*]]
  set_output_delay {*}$core -min 50 [get_ports scan_out[*]]
 -
