@@ -38,26 +38,6 @@ extract_parasitics
 write_spef [file join $build_dir $level.spef]
 
 # GDS
-# The DEF is streamed with the platform's layer map and each cell keeps its own layout as an instance.
-# The SRAM and register-file macros have no layout in the kit and stay empty.
-set gds_files {}
-foreach vt $vt_flavours {
-  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-set lef_files [concat [list $tech_lef] $cell_lefs $macro_lefs]
-if {$level eq "rsm_top"} {
-  lappend lef_files $slice_lef
-  lappend gds_files $slice_dir/rsm_slice.gds
-}
-set command [list $::env(PYTHON_EXE) [file join $flow_dir merge_gds.py] --top $level --def [stage_file final def] \
-  --tech $platform_dir/KLayout/asap7.lyt --pin-datatype 251 --empty {fake*} --out [file join $build_dir $level.gds]]
-foreach file $lef_files {
-  lappend command --lef $file
-}
-foreach file $gds_files {
-  require_file $file
-  lappend command --gds $file
-}
-report_line [exec {*}$command 2>@1]
+stream_gds [stage_file final def] [file join $build_dir $level.gds]
 
 close_report

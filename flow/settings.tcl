@@ -220,6 +220,32 @@ proc close_report {} {
   close $report_channel
 }
 
+# GDS
+# The DEF is streamed with the platform's layer map and each cell keeps its own layout as an instance.
+# The SRAM and register-file macros have no layout in the kit and stay empty.
+proc stream_gds {def gds} {
+  global vt_flavours platform_dir tech_lef cell_lefs macro_lefs level slice_lef slice_dir flow_dir
+  set gds_files {}
+  foreach vt $vt_flavours {
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  }
+  set lef_files [concat [list $tech_lef] $cell_lefs $macro_lefs]
+  if {$level eq "rsm_top"} {
+    lappend lef_files $slice_lef
+    lappend gds_files $slice_dir/rsm_slice.gds
+  }
+  set command [list $::env(PYTHON_EXE) [file join $flow_dir merge_gds.py] --top $level --def $def \
+    --tech $platform_dir/KLayout/asap7.lyt --pin-datatype 251 --empty {fake*} --out $gds]
+  foreach file $lef_files {
+    lappend command --lef $file
+  }
+  foreach file $gds_files {
+    require_file $file
+    lappend command --gds $file
+  }
+  report_line [exec {*}$command 2>@1]
+}
+
 proc report_timing_summary {} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
