@@ -6,6 +6,7 @@ SHELL = /bin/bash
 BUILD ?= build
 LEVEL ?= rsm_slice
 LEVELS = rsm_slice rsm_top
+SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
@@ -99,40 +100,62 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$$(LEVEL)/$(DB_$(stage)).odb))
 
 # TIMING AND ABSTRACT VIEWS
-# Each corner's view is written in a session of its own, from the finished slice.
+# Each corner's view is written in a session of its own, from the finished level. The top is handed over as
+# one hard macro, so it gets views too, on the slice views of its own build.
 VIEW_STAGE ?= $(DB_finish)
+VIEW_CORNERS = slow fast typical
+SLICE_TYPICAL = $(BUILD)/rsm_slice/rsm_slice.typical.lib
 
-$(BUILD)/rsm_slice/views.sum: $(BUILD)/rsm_slice/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$< flow/views.tcl flow/settings.tcl constraints/rsm_slice.func.sdc,$(TOOL_VERSIONS))
+# $(call view_rules,LEVEL,FOLDER,SDC,VARIABLES,INPUTS)
+define view_rules
+$(2)/views.sum: $(2)/$(VIEW_STAGE).odb $(5) FORCE
+	$$(call stamp,$(2)/$(VIEW_STAGE).odb flow/views.tcl flow/settings.tcl $(3) $(5),$$(TOOL_VERSIONS))
 
-$(BUILD)/rsm_slice/rsm_slice.slow.lib $(BUILD)/rsm_slice/rsm_slice.lef &: $(BUILD)/rsm_slice/views.sum
-	$(call layout_script,rsm_slice,flow/views.tcl,views_slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
+$(2)/$(1).slow.lib $(2)/$(1).lef &: $(2)/views.sum
+	$$(call layout_script,$(1),flow/views.tcl,views_slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(3) $(4),$(2))
 
-$(BUILD)/rsm_slice/rsm_slice.fast.lib: $(BUILD)/rsm_slice/views.sum
-	$(call layout_script,rsm_slice,flow/views.tcl,views_fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+$(2)/$(1).fast.lib: $(2)/views.sum
+	$$(call layout_script,$(1),flow/views.tcl,views_fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(3) $(4),$(2))
 
-# Sign-off times the top at the typical corner too; the layout needs only the slow and fast views.
-$(BUILD)/rsm_slice/rsm_slice.typical.lib: $(BUILD)/rsm_slice/views.sum
-	$(call layout_script,rsm_slice,flow/views.tcl,views_typical,CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
+$(2)/$(1).typical.lib: $(2)/views.sum
+	$$(call layout_script,$(1),flow/views.tcl,views_typical,CORNER=typical VIEW_STAGE=$(VIEW_STAGE) SDC_FILE=$(3) $(4),$(2))
+endef
+
+$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice,constraints/rsm_slice.func.sdc,,))
+$(eval $(call view_rules,rsm_top,$(BUILD)/rsm_top,constraints/rsm_top.func.sdc,,$(SLICE_VIEWS) $(SLICE_TYPICAL)))
 
 .PHONY: slice-views
-slice-views: $(SLICE_VIEWS) $(BUILD)/rsm_slice/rsm_slice.typical.lib
+slice-views: $(SLICE_VIEWS) $(SLICE_TYPICAL)
 
 # HAND-OFF VIEWS
-# What chip integration takes from each level: GDS, routed netlist, SPEF and the constraints of both modes,
-# and for the hardened slice also its abstract and a timing view at each corner.
-HANDOFF_rsm_slice = rsm_slice.gds rsm_slice.v rsm_slice.spef rsm_slice.lef \
-  rsm_slice.slow.lib rsm_slice.typical.lib rsm_slice.fast.lib
-HANDOFF_rsm_top = rsm_top.gds rsm_top.v rsm_top.spef
+# What chip integration takes from each level: GDS, routed netlist, SPEF, the constraints of both modes, the
+# abstract and a timing view at each corner. The slice adds its budgets, the top the flat timing reports, and
+# the ECO slice its routed database.
+VIEW_FILES = $(1).gds $(1).v $(1).spef $(1).lef $(1).slow.lib $(1).typical.lib $(1).fast.lib
+HANDOFF_rsm_slice = $(addprefix $(BUILD)/rsm_slice/,$(call VIEW_FILES,rsm_slice)) $(BUILD)/rsm_top/budgets.rpt \
+  constraints/rsm_slice.func.sdc constraints/rsm_slice.shift.sdc
+HANDOFF_rsm_top = $(addprefix $(BUILD)/rsm_top/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
+  flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
+HANDOFF_rsm_slice_eco = $(addprefix $(BUILD)/rsm_slice_eco/,$(call VIEW_FILES,rsm_slice) final.odb final.def eco.rpt) \
+  $(ECO_SRC)/constraints/rsm_slice.func.sdc $(ECO_SRC)/constraints/rsm_slice.shift.sdc
+HANDOFF_rsm_top_eco = $(addprefix $(BUILD)/rsm_top_eco/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
+  flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
 
 .PHONY: views
-views: $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,$(HANDOFF_$(level)))) $(BUILD)/rsm_slice/rsm_slice.typical.lib
-	mkdir -p $(BUILD)/views/rsm_slice $(BUILD)/views/rsm_top
-	cp $(addprefix $(BUILD)/rsm_slice/,$(HANDOFF_rsm_slice)) $(BUILD)/views/rsm_slice/
-	cp $(addprefix $(BUILD)/rsm_top/,$(HANDOFF_rsm_top)) $(BUILD)/views/rsm_top/
-	cp constraints/rsm_slice.func.sdc constraints/rsm_slice.shift.sdc $(BUILD)/views/rsm_slice/
-	cp constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc $(BUILD)/views/rsm_top/
-	ls -l $(BUILD)/views/rsm_slice $(BUILD)/views/rsm_top
+views: $(foreach level,$(SIGNED_LEVELS),$(HANDOFF_$(level)))
+	$(foreach level,$(SIGNED_LEVELS),mkdir -p $(BUILD)/views/$(level) && cp $(HANDOFF_$(level)) $(BUILD)/views/$(level)/ &&) true
+	ls -l $(addprefix $(BUILD)/views/,$(SIGNED_LEVELS))
+
+$(BUILD)/rsm_top/flat_timing_func.rpt $(BUILD)/rsm_top/flat_timing_shift.rpt $(BUILD)/rsm_top/flat_timing_func_paths.rpt \
+  $(BUILD)/rsm_top/flat_timing_shift_paths.rpt &:
+	$(MAKE) --no-print-directory flat-timing
+
+$(BUILD)/rsm_top_eco/flat_timing_func.rpt $(BUILD)/rsm_top_eco/flat_timing_shift.rpt $(BUILD)/rsm_top_eco/flat_timing_func_paths.rpt \
+  $(BUILD)/rsm_top_eco/flat_timing_shift_paths.rpt &:
+	$(MAKE) --no-print-directory flat-timing-eco
+
+$(BUILD)/rsm_top/budgets.rpt:
+	$(MAKE) --no-print-directory check-budgets
 
 # PICTURE
 .PHONY: picture
@@ -276,8 +299,8 @@ flat-timing: $(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_slice/$(DB_finish).o
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift)
 
 # The whole sign-off run of one level
-.PHONY: $(addprefix whole-,$(LEVELS))
-$(addprefix whole-,$(LEVELS)):
+.PHONY: $(addprefix whole-,$(SIGNED_LEVELS))
+$(addprefix whole-,$(SIGNED_LEVELS)):
 	$(SIGNOFF) signoff/$(@:whole-%=%).toml
 
 # Every level from the sources to GDS, then the sign-off command and the own checks. A failing step does not
@@ -402,7 +425,42 @@ check-targets-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_top/$(DB_f
 	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_top SPEF=$(BUILD)/rsm_top/rsm_top.spef SLICE_DIR=$(BUILD)/rsm_slice",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_top.out)
 	grep "FAIL channels" $(CHECK_DIR)/bad/rsm_top/targets.rpt
 
-SIGNOFF_STEPS += check-scan-shift check-xprop check-targets
+# Slice budgets: the delay outside every slice pin on the routed top, each mode and corner in a session of its
+# own, held to the slice's port delays.
+BUDGET_RUNS = func:slow func:fast shift:slow shift:fast
+BUDGET_SDC ?= constraints/rsm_slice.func.sdc
+BUDGET_OUT ?= $(BUILD)/rsm_top/budgets.rpt
+BUDGET_REPORTS = $(foreach run,$(BUDGET_RUNS),$(BUILD)/rsm_top/budgets_$(subst :,_,$(run)).rpt)
+
+.PHONY: budgets check-budgets check-budgets-fails
+budgets: $(BUDGET_REPORTS)
+
+$(BUILD)/rsm_top/budgets.sum: $(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_slice/$(DB_finish).odb FORCE
+	$(call stamp,$(BUILD)/rsm_top/rsm_top.v $(BUILD)/rsm_top/rsm_top.spef $(BUILD)/rsm_slice/rsm_slice.v \
+	  $(BUILD)/rsm_slice/rsm_slice.spef flow/budgets.tcl flow/flat_design.tcl flow/settings.tcl flow/measures.tcl \
+	  constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc,$(TOOL_VERSIONS))
+
+$(BUDGET_REPORTS) &: $(BUILD)/rsm_top/budgets.sum
+	for run in $(BUDGET_RUNS); do \
+	  $(MAKE) --no-print-directory budget-run BUDGET_MODE=$${run%:*} BUDGET_CORNER=$${run#*:} || exit 1; \
+	done
+
+.PHONY: budget-run
+budget-run:
+	$(call layout_script,rsm_top,flow/budgets.tcl,budgets_$(BUDGET_MODE)_$(BUDGET_CORNER),MODE=$(BUDGET_MODE) CORNER=$(BUDGET_CORNER))
+
+check-budgets: $(BUDGET_REPORTS)
+	status=0; python3 scripts/check_budgets.py --sdc func=$(BUDGET_SDC) --sdc shift=constraints/rsm_slice.shift.sdc \
+	  $(foreach run,$(BUDGET_RUNS),--report $(run)=$(BUILD)/rsm_top/budgets_$(subst :,_,$(run)).rpt) > $(BUDGET_OUT) || status=$$?; \
+	  cat $(BUDGET_OUT); exit $$status
+
+check-budgets-fails:
+	mkdir -p $(CHECK_DIR)/bad
+	sed -f tests/cases/check_budgets/tighten.sed constraints/rsm_slice.func.sdc > $(CHECK_DIR)/bad/rsm_slice.func.sdc
+	! cmp -s constraints/rsm_slice.func.sdc $(CHECK_DIR)/bad/rsm_slice.func.sdc
+	$(call expect_failure,check-budgets BUDGET_SDC=$(CHECK_DIR)/bad/rsm_slice.func.sdc BUDGET_OUT=$(CHECK_DIR)/bad/budgets.rpt,BUDGETS FAILED,$(CHECK_DIR)/bad/budgets.out)
+
+SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets
 
 # ECO
 # The length check is a patch on a copy of the sources, so that the frozen sources and their database still
@@ -439,6 +497,28 @@ TOP_rsm_slice_eco = rsm_slice
 SDC_rsm_slice_eco = $(ECO_SRC)/constraints/rsm_slice.func.sdc
 MACRO_LIBS_rsm_slice_eco = $(MACRO_LIBS_rsm_slice)
 $(eval $(call synth_rules,rsm_slice_eco))
+
+# The ECO top is the frozen top with the ECO slice in all four instances.
+ECO_SLICE_VIEWS = $(BUILD)/rsm_slice_eco/rsm_slice.lef $(BUILD)/rsm_slice_eco/rsm_slice.slow.lib \
+  $(BUILD)/rsm_slice_eco/rsm_slice.fast.lib $(BUILD)/rsm_slice_eco/rsm_slice.gds
+
+$(BUILD)/rsm_top_eco/final.sum: $(BUILD)/rsm_top/$(DB_finish).odb $(ECO_SLICE_VIEWS) FORCE
+	$(call stamp,$(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_top/rsm_top.spef $(ECO_SLICE_VIEWS) flow/eco_top.tcl \
+	  flow/settings.tcl flow/merge_gds.py constraints/rsm_top.func.sdc,$(TOOL_VERSIONS) THREADS=$(THREADS))
+
+$(BUILD)/rsm_top_eco/final.odb $(BUILD)/rsm_top_eco/final.def $(BUILD)/rsm_top_eco/rsm_top.gds &: $(BUILD)/rsm_top_eco/final.sum
+	$(call layout_script,rsm_top,flow/eco_top.tcl,eco_top,FROZEN_DIR=$(BUILD)/rsm_top SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
+
+$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco,$(ECO_SRC)/constraints/rsm_slice.func.sdc,,))
+$(eval $(call view_rules,rsm_top,$(BUILD)/rsm_top_eco,constraints/rsm_top.func.sdc,SLICE_DIR=$(BUILD)/rsm_slice_eco,$(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib))
+
+.PHONY: eco eco-top flat-timing-eco
+eco: $(BUILD)/rsm_slice_eco/final.odb $(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib
+eco-top: $(BUILD)/rsm_top_eco/final.odb
+
+flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the slice flow through its stitched global placement with the

@@ -47,6 +47,7 @@ if {[info exists ::env(SLICE_DIR)]} {
 set slice_lef $slice_dir/rsm_slice.lef
 set slice_lib(slow) $slice_dir/rsm_slice.slow.lib
 set slice_lib(fast) $slice_dir/rsm_slice.fast.lib
+set slice_lib(typical) $slice_dir/rsm_slice.typical.lib
 
 # CORNERS
 # The flow times the slow and the fast corner. The typical one serves the slice's power view alone.

@@ -1,0 +1,38 @@
+include = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.common.toml"]
+design = "build/eco/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsm_top.shift.sdc"]
+
+# All four instances take the ECO slice, whose own run must pass first.
+[[macro]]
+name = "rsm_slice"
+lef = "build/rsm_slice_eco/rsm_slice.lef"
+gds = "build/rsm_slice_eco/rsm_slice.gds"
+lib = { slow = "build/rsm_slice_eco/rsm_slice.slow.lib", typical = "build/rsm_slice_eco/rsm_slice.typical.lib", fast = "build/rsm_slice_eco/rsm_slice.fast.lib" }
+report = "build/signoff/rsm_slice_eco/report.json"
+
+# The top's own layout is the frozen one, cell for cell and wire for wire.
+[frozen]
+start = "build/rsm_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[files]
+synth = "build/rsm_top/synth.v"
+def = "build/rsm_top_eco/final.def"
+gds = "build/rsm_top_eco/rsm_top.gds"
