@@ -56,10 +56,9 @@ Figures of the final tree, from each level's ``8_route.rpt``, ``9_finish.rpt`` a
 
 Flat timing in ``shift`` reads +950.6 ps of setup and the same hold as ``func``. The paths through
 the slice pins keep at least 142.8 ps of setup (scan) and 46.8 ps of hold at the fast corner
-(descriptors). The equivalence checker proved the final slice netlist of both trees equal to its RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+(descriptors). The equivalence check passed on the final slice netlist of both trees against its RTL,
+with scan_en held at 0 and registers matched freely rather than one to one (the checker's own verdict
+line is in the tools notes, section Equivalence).
 
 At the top it found a difference at ``u_slice0.scan_in[3]``, which the RTL ties to the port
 ``scan_in[3]`` and the layout feeds from the tail of the top's own chain. The top's job compares the
