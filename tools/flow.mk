@@ -47,6 +47,9 @@ define layout_script
 endef
 
 # SIMULATION
+# The four-state simulator's own messages, such as a count of repeated warnings after the last line of a run.
+SIM_MESSAGES = ^poppy:
+
 # $(call simulate,FILE_LIST,PLUSARGS,LOG)
 define simulate
 	poppy sim --threads 1 --seed 1 --timescale 1ns/1ps --top $(BENCH_TOP) -f $(1) $(2) > $(3) 2>&1
