@@ -233,10 +233,10 @@ $(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
 	  --Mdir $(SIM_DIR)/verilator \
 	  -o bench -f $< > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
 
-# A run passes when the simulator exits 0, its last line (the simulator's closing report aside) is BENCH PASS and it
-# printed no BENCH FAIL.
+# A run passes when the simulator exits 0, its last line (the simulator's closing report and its own messages
+# aside) is BENCH PASS and it printed no BENCH FAIL.
 define bench_verdict
-	if [ "$$status" -ne 0 ] || grep -q "BENCH FAIL" $(1) || [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "FAIL $(2) (exit $$status)"; failed=1; else echo "pass $(2)"; fi
+	if [ "$$status" -ne 0 ] || grep -q "BENCH FAIL" $(1) || [ "$$(grep -v -e '^- ' -e '$(SIM_MESSAGES)' $(1) | tail -1)" != "BENCH PASS" ]; then echo "FAIL $(2) (exit $$status)"; failed=1; else echo "pass $(2)"; fi
 endef
 
 sim-verilator: $(SIM_DIR)/verilator/bench $(SIM_DIR)/runs.txt
