@@ -172,6 +172,7 @@ module rsm_tb;
     bit [15:0] msn;
     bit [23:0] len;
     bit [1:0]  status;
+    bit [15:0] stamp;
   } cmp_rec_t;
 
   typedef struct {
@@ -529,6 +530,7 @@ module rsm_tb;
       c.msn = cmp_data[23:8];
       c.len = cmp_data[47:24];
       c.status = cmp_data[49:48];
+      c.stamp = cmp_data[65:50];
       if (c.peer == trace_peer) begin
         $display("trace: cycle %0d completion msn %0d length %0d status %0d", cycle, c.msn, c.len, c.status);
       end
@@ -992,6 +994,8 @@ module rsm_tb;
       "expire_race":  return 30000;
       "peer_init":    return 40000;
       "backpressure": return 40000;
+      "credit_caps":  return 160000;
+      "retire_fairness": return 60000;
       default:        return 30000;
     endcase
   endfunction
@@ -2957,6 +2961,287 @@ module rsm_tb;
     reg_write(REG_CONTROL, 32'd1);
   endtask
 
+  // RETIREMENT FAIRNESS
+  // Peers 0 to 57 of every slice keep their windows full of one-packet messages, and cmp_ready opens for one
+  // completion of each slice in every long stretch, so a slice has one retirement to give at a time. Late in
+  // each stretch one of peers 58 to 63, whose window is empty, completes a new message, so the latest
+  // completion always belongs to a peer that is not on its way out and needs no re-read. The others refill
+  // after the retirements of the opening before have been decided. A wait is counted in retirements of other
+  // peers of the slice, from the cycle the head message is complete to its retirement.
+  localparam int FAIR_STRETCH = 40;
+  localparam int FAIR_OPEN = 4;
+  localparam int FAIR_ROUNDS = 480;
+  localparam int FAIR_HOGS = 6;
+  localparam int FAIR_WAIT = 400;
+
+  task automatic test_retire_fairness();
+    bit [15:0] next_psn[256];
+    bit [15:0] next_msn[256];
+    int        sent_id[int];
+    int        start;
+    int        worst;
+    int        worst_peer;
+    longint    worst_cycles;
+
+    // stamp offset from completions that leave at once
+    for (int sl = 0; sl < 4; sl++) begin
+      int p;
+      p = peer_of(sl, 5);
+      void'(push_desc(pkt(p, model.peers[p].base, model.peers[p].head, 0, 64, 64)));
+    end
+    quiesce("retirement fairness", 64);
+    cmp_log.delete();
+    for (int p = 0; p < 256; p++) begin
+      next_psn[p] = model.peers[p].base;
+      next_msn[p] = model.peers[p].head;
+    end
+
+    // fill the windows with cmp_ready low, then the stretches
+    cmp_permille = 0;
+    start = 0;
+    for (int round = -1; round < FAIR_ROUNDS; round++) begin
+      int span;
+      span = round < 0 ? 3000 : FAIR_STRETCH + FAIR_OPEN;
+      for (int t = 0; t < span; t++) begin
+        int hog_slice;
+        cmp_permille = (round >= 0 && t >= FAIR_STRETCH) ? 1000 : 0;
+        hog_slice = t - (FAIR_STRETCH - 12);
+        if (round >= 0 && hog_slice >= 0 && hog_slice < 4) begin
+          for (int h = 0; h < FAIR_HOGS; h++) begin
+            int p;
+            p = peer_of(hog_slice, 64 - FAIR_HOGS + (round + h) % FAIR_HOGS);
+            if (!may_send(p, next_msn[p] - 16'd1)) begin
+              sent_id[p * 65536 + int'(next_msn[p])] = push_desc(pkt(p, next_psn[p], next_msn[p], 0, 64, 64));
+              next_psn[p]++;
+              next_msn[p]++;
+              break;
+            end
+          end
+        end else if (round < 0 || (t >= FAIR_STRETCH - 28 && t < FAIR_STRETCH - 20)) begin
+          for (int k = 0; k < 256 && desc_q.size() < 2; k++) begin
+            int p;
+            p = (start + k) % 256;
+            if (local_of(p) < 64 - FAIR_HOGS && may_send(p, next_msn[p])) begin
+              sent_id[p * 65536 + int'(next_msn[p])] = push_desc(pkt(p, next_psn[p], next_msn[p], 0, 64, 64));
+              next_psn[p]++;
+              next_msn[p]++;
+              start = p + 1;
+              break;
+            end
+          end
+        end
+        tick();
+      end
+    end
+    cmp_permille = 1000;
+    tick(8);
+    quiesce("retirement fairness");
+
+    // waits, slice by slice in retirement order
+    worst = 0;
+    worst_peer = -1;
+    worst_cycles = 0;
+    for (int sl = 0; sl < 4; sl++) begin
+      longint retired[$];
+      int     peer_worst[256];
+      longint last_retired[256];
+      int     slice_worst;
+      int     under_half;
+      slice_worst = 0;
+      under_half = 0;
+      for (int p = 0; p < 256; p++) begin
+        peer_worst[p] = 0;
+        last_retired[p] = -1;
+      end
+      foreach (cmp_log[i]) begin
+        int     p;
+        int     key;
+        int     low;
+        int     high;
+        int     wait_count;
+        longint ready;
+        longint at;
+        p = cmp_log[i].peer;
+        key = p * 65536 + int'(cmp_log[i].msn);
+        if (slice_of(p) != sl) begin
+          continue;
+        end
+        at = cmp_log[i].cycle - ((cmp_log[i].cycle - model.stamp_high - longint'(cmp_log[i].stamp)) % 65536 + 65536)
+             % 65536;
+        if (!sent_id.exists(key)) begin
+          fail($sformatf("retirement fairness: completion of peer %0d msn %0d that the test did not send", p,
+                         cmp_log[i].msn));
+          continue;
+        end
+        ready = model.accepted_at[sent_id[key]];
+        if (last_retired[p] > ready) begin
+          ready = last_retired[p];
+        end
+        low = 0;
+        high = retired.size();
+        while (low < high) begin
+          int middle;
+          middle = (low + high) / 2;
+          if (retired[middle] > ready) begin
+            high = middle;
+          end else begin
+            low = middle + 1;
+          end
+        end
+        wait_count = retired.size() - low;
+        retired.push_back(at);
+        last_retired[p] = at;
+        if (wait_count > peer_worst[p]) begin
+          peer_worst[p] = wait_count;
+        end
+        if (wait_count > worst) begin
+          worst = wait_count;
+          worst_peer = p;
+        end
+        if (at - ready > worst_cycles) begin
+          worst_cycles = at - ready;
+        end
+      end
+      for (int l = 0; l < 64; l++) begin
+        if (peer_worst[peer_of(sl, l)] > slice_worst) begin
+          slice_worst = peer_worst[peer_of(sl, l)];
+        end
+        if (peer_worst[peer_of(sl, l)] <= FAIR_WAIT / 2) begin
+          under_half++;
+        end
+      end
+      $display("retirement fairness: slice %0d, %0d retirements, worst wait %0d retirements, %0d peers at %0d or less",
+               sl, retired.size(), slice_worst, under_half, FAIR_WAIT / 2);
+    end
+    $display("retirement fairness: worst wait %0d retirements of its slice (peer %0d), %0d cycles", worst, worst_peer,
+             worst_cycles);
+    if (worst > FAIR_WAIT) begin
+      fail($sformatf("retirement fairness: peer %0d waited %0d retirements of its slice with its head complete, limit %0d",
+                     worst_peer, worst, FAIR_WAIT));
+    end
+    $display("FIGURE retire_wait_retirements %0d", worst);
+    $display("FIGURE retire_wait_cycles %0d", worst_cycles);
+  endtask
+
+  // CREDIT CAPS
+  // One slice with engine credits withheld and its messages left open holds its 8 ack credits, its 8 queue
+  // places and the 2 intake registers. With cmp_ready low it retires into its FIFO of 64, the top's queue of
+  // 4 completion credits and the 2 port registers. The engine count saturates at 65,535.
+  localparam int ENGINE_CAP = 65535;
+
+  task automatic test_credit_caps();
+    bit [31:0] desc_before;
+    bit [31:0] desc_after;
+    longint    taken;
+    longint    words;
+    longint    credits;
+    int        issued;
+
+    // ack and descriptor credits
+    quiesce("credit caps", 64);
+    reg_read(slice_reg(1, SLICE_DESC), desc_before);
+    credit_permille = 0;
+    tick(20);
+    taken = accepted_total;
+    words = engine_words;
+    for (int l = 0; l < 40; l++) begin
+      int p;
+      p = peer_of(1, l);
+      void'(push_desc(pkt(p, model.peers[p].base, model.peers[p].head, 0, 64, 128)));
+    end
+    tick(400);
+    reg_read(slice_reg(1, SLICE_DESC), desc_after);
+    issued = int'(desc_after - desc_before);
+    taken = accepted_total - taken;
+    words = engine_words - words;
+    $display("credit caps: %0d descriptors taken, %0d issued by the slice, %0d acks sent", taken, issued, words);
+    if (issued - words != 8) begin
+      fail($sformatf("credit caps: slice issued %0d descriptors against %0d acks sent, expected 8 ack credits",
+                     issued, words));
+    end
+    if (taken - issued != 10) begin
+      fail($sformatf("credit caps: %0d descriptors taken against %0d issued, expected 8 places and 2 registers",
+                     taken, issued));
+    end
+    credit_permille = 1000;
+    for (int l = 0; l < 40; l++) begin
+      int p;
+      p = peer_of(1, l);
+      void'(push_desc(pkt(p, model.peers[p].base + 16'd1, model.peers[p].head, 64, 64, 128)));
+    end
+    quiesce("ack and descriptor credits", 64);
+
+    // completion credits
+    cmp_permille = 0;
+    credits = 0;
+    for (int l = 0; l < 64; l++) begin
+      credits += credit_count[peer_of(2, l)];
+    end
+    for (int m = 0; m < 2; m++) begin
+      for (int l = 0; l < 64; l++) begin
+        int p;
+        p = peer_of(2, l);
+        void'(push_desc(pkt(p, model.peers[p].base + 16'(m), model.peers[p].head + 16'(m), 0, 64, 64)));
+      end
+    end
+    wait_sent();
+    tick(400);
+    for (int l = 0; l < 64; l++) begin
+      credits -= credit_count[peer_of(2, l)];
+    end
+    $display("credit caps: %0d retirements with cmp_ready low", -credits);
+    if (-credits != 70) begin
+      fail($sformatf("credit caps: %0d retirements with cmp_ready low, expected 64 in the FIFO, 4 credits and 2 port registers",
+                     -credits));
+    end
+    cmp_permille = 1000;
+    tick(8);
+    quiesce("completion credits", 64);
+
+    // engine credits: more than the cap granted with nothing to send, then traffic until the block stops
+    credit_limit = 1 << 30;
+    tick(ENGINE_CAP + 256);
+    credit_permille = 0;
+    tick(8);
+    $display("credit caps: %0d engine credits granted and unused", engine_credits - engine_words);
+    engine_credits = engine_words + ENGINE_CAP;
+    words = engine_words;
+    gen_on = 1;
+    begin
+      longint last_word;
+      longint seen;
+      last_word = cycle;
+      seen = engine_words;
+      while (cycle - last_word < 1000 && cycle < watchdog_cycles - 4000) begin
+        tick();
+        if (engine_words != seen) begin
+          seen = engine_words;
+          last_word = cycle;
+        end
+      end
+    end
+    words = engine_words - words;
+    $display("credit caps: %0d ack words sent on the held credits", words);
+    if (words != ENGINE_CAP) begin
+      fail($sformatf("credit caps: %0d ack words sent after %0d or more credits, expected %0d", words, ENGINE_CAP,
+                     ENGINE_CAP));
+    end
+    $display("FIGURE engine_credit_cap %0d", words);
+    words = engine_words;
+    credit_permille = 1000;
+    tick();
+    credit_permille = 0;
+    tick(200);
+    if (engine_words - words != 1) begin
+      fail($sformatf("credit caps: %0d ack words sent on one credit granted at the cap", engine_words - words));
+    end
+    credit_limit = 8;
+    credit_permille = 1000;
+    stop_traffic();
+    quiesce("engine credits");
+    check_registers("credit caps");
+  endtask
+
   // ERRORS
   task automatic test_errors();
     int pe[4];
@@ -3602,6 +3887,8 @@ module rsm_tb;
       "errors":      test_errors();
       "axi":         test_axi();
       "models":      test_models();
+      "retire_fairness": test_retire_fairness();
+      "credit_caps": test_credit_caps();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

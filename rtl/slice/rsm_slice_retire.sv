@@ -77,6 +77,7 @@ module rsm_slice_retire (
   logic [5:0]      index_high;
   logic [5:0]      index_any;
   logic            last_pick;
+  logic            last_taken_q;     // the previous grant went to the latest completion
   logic [5:0]      grant;
   logic            load;
 
@@ -101,16 +102,23 @@ module rsm_slice_retire (
     .index (index_any)
   );
 
-  assign last_pick = last_valid_q & candidates[last_peer_q];
+  // The peer of the latest completion may go ahead of the pointer, but never in two grants in a
+  // row. Peers that each complete a message just before a retirement would otherwise hold the
+  // pointer still, and a done head behind it would wait without bound while retirements are scarce.
+  assign last_pick = last_valid_q & candidates[last_peer_q] & ~last_taken_q;
   assign grant     = last_pick  ? last_peer_q :
                      found_high ? index_high  : index_any;
   assign load      = found_any & (~held_valid_q | held_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer_q <= '0;
-    end else if (load & ~last_pick) begin
-      pointer_q <= grant + 6'd1;
+      pointer_q    <= '0;
+      last_taken_q <= 1'b0;
+    end else if (load) begin
+      last_taken_q <= last_pick;
+      if (~last_pick) begin
+        pointer_q <= grant + 6'd1;
+      end
     end
   end
 
