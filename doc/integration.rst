@@ -115,9 +115,10 @@ engine takes every word in the cycle in which it arrives.
   before that edge are valid.
 
 ``re_credit`` is captured in a flop beside its pin, so a credit takes effect
-a cycle or more after it is granted. How many credits the block can hold at
-once is not yet specified, and the engine should keep its grants within its
-own buffer space. With a credit held and the
+a cycle or more after it is granted. The block holds at most 65,535 credits
+and loses any further credit, as specified in the Interface page, section
+Credits, so the engine should keep its grants within its own buffer space.
+With a credit held and the
 descriptor's slice queue empty, a packet ack is on ``re_tx_data`` 9 cycles
 after its descriptor is accepted, against the specification's limit of 11.
 

@@ -177,7 +177,9 @@ full.
 
 Packet ack kinds:
 
-* ACK: the packet is new and was accepted.
+* ACK: the packet is new and was accepted. In the ECO build a packet that
+  fails the length check was acked ACK before the check dropped it (see Length
+  check).
 * DUP: the packet had been received before, or belongs to a message that is
   already behind the message window (a late packet). It is not needed again.
 * NACK_SEQ: the PSN is ahead of the 256-packet window and the packet was
@@ -202,8 +204,7 @@ packet of an expired message is acked DUP), or when the peer is initialised.
 
 Every descriptor gets exactly one packet ack, except one whose ack has not
 left when a core reset reaches the block, which gets none. A peer-init command
-gets one INIT_DONE. The bits of an empty field are zero. The block holds up to 65,535
-unused engine credits, and further credits are lost.
+gets one INIT_DONE. The bits of an empty field are zero.
 
 Completion (``cmp_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,6 +300,14 @@ returns one message credit (``credit_valid``/``credit_peer``) for the peer. A
 slice retires at most one message per cycle, round-robin over its peers. Every
 retired message produces exactly one completion and exactly one credit.
 
+The peer of the slice's latest completion may retire ahead of its turn, but
+not in two grants in a row. Once the head message of a peer is complete, its
+slice retires at most 400 messages of other peers before it, provided no peer
+of the slice is initialised meanwhile. Two rounds of 64 grants make up 128 of
+them, and the rest covers messages already on their way and up to four
+messages of each other peer that can pass one waiting in the second re-read
+slot.
+
 Loss detection
 ~~~~~~~~~~~~~~
 
@@ -347,9 +356,12 @@ msg_len``.
 
 When the tag differs, the packet opens the message and records its own
 ``msg_len``, which it has already passed at classification, so an opening
-packet is never dropped by this check. This holds when the slot held an older
+packet is not dropped by this check. This holds when the slot held an older
 message of another length, after a peer init and after the reset
-initialisation, since those words carry tags that match no MSN.
+initialisation, since those words carry tags that match no MSN. The one
+exception is the tag alias of the Design review page, row M4: after 8,192
+expiries in a row without a packet in one slot, the old word's tag equals the
+new MSN, so the opening packet is compared with the old length.
 
 The word read is always the one left by every earlier packet of the slice. A
 slice starts a descriptor at most every other cycle, and an earlier packet's
@@ -380,10 +392,10 @@ A dropped packet leaves:
      - ``DESC`` and ``ACKS`` count it as at classification; ``ERRORS``
        does not
    * - ``err_status``
-     - set at the second rising edge after the cycle of the packet's
-       coverage read, which is the cycle in which its ack is on
-       ``ack_valid`` when the slice's ack queue is empty; seen in
-       ``ERR_STATUS`` by any later read
+     - set; on the slice pin from the second cycle after the one in which
+       the packet's ack is on ``ack_valid``. An AXI read of ``ERR_STATUS``
+       whose address is accepted after the packet's ack word has been sent
+       on ``re_tx_data`` returns the bit set
 
 A drop and an ``ERR_STATUS`` clear that reach the slice's error-status bit in
 one cycle leave it set, as a descriptor error does. A core reset clears the bit
@@ -402,7 +414,10 @@ Where requests meet
    * - two descriptors of one peer or one message in one slice
      - judged and applied in arrival order, as if one at a time
    * - sweeper fetch and a new packet on the same slot in one cycle
-     - the packet's progress is kept for the next visit
+     - the packet's progress is kept for the next visit (a packet that the
+       ECO's length check drops sets no progress)
+   * - ``ERR_STATUS`` read and a length drop (ECO) in one cycle
+     - the read returns the bit before or after the drop (order free)
    * - expire and the completing packet of one message
      - the first to reach the window wins; the other does nothing. In the same
        cycle the completion wins. Either way one completion and one credit
@@ -438,6 +453,55 @@ slices. A slice starts one descriptor every other cycle. The packet ack of a
 descriptor accepted with its slice queue empty and no other ack competing is
 on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
 11), provided the block holds an engine credit.
+
+Credits
+~~~~~~~
+
+Every credit loop of the block, at the top's ports and at the slice's, is
+counted by its receiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit
+     - counted by
+     - width
+     - after reset
+     - most held
+     - at the cap
+   * - ``re_credit``
+     - top
+     - 16
+     - 0
+     - 65,535
+     - a further credit is lost
+   * - ``ack_credit``
+     - slice
+     - 4
+     - 8
+     - 8
+     - cannot be passed: the top returns one credit for each ack word it has
+       taken from the slice
+   * - ``desc_credit``
+     - top, one count for each slice
+     - 4
+     - 0, then 8 pulses after initialisation
+     - 8
+     - cannot be passed: the slice returns one credit for each descriptor it
+       issues from its 8 places
+   * - ``cmp_credit``
+     - slice
+     - 3
+     - 4
+     - 4
+     - cannot be passed: the top returns one credit for each completion it
+       takes from its 4-entry queue for the slice
+
+The engine count saturates. A credit that arrives while the block holds
+65,535 is lost unless a word takes one in the same cycle, so an engine that
+grants more than 65,535 credits ahead gets at most 65,535 words before its
+next credit. The three slice counts do not saturate and are not checked, so a
+partner must never return more credits than it was given.
 
 Clocks and resets
 -----------------
@@ -596,8 +660,8 @@ edge in the order of the table, west to east.
      - 1, 4, 4, 16
      - fetch answer, on the pins in the second cycle after the cycle in which
        the request is on the pins. A progress bit is set by a packet of its
-       slot and by a peer init, kept through retirement, and cleared by the
-       fetch
+       slot (not one that the ECO's length check drops) and by a peer init,
+       kept through retirement, and cleared by the fetch
    * - ``tok_exp_valid``, ``tok_exp_peer``, ``tok_exp_slot``, ``tok_exp_msn``
      - in
      - 1, 6, 3, 16

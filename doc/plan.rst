@@ -458,12 +458,13 @@ setup) at edge 7. Back-to-back packets of one message need no forwarding,
 because the two-cycle slot puts every read after the write before it. Each bank
 has its own datapath, with a carry-select adder whose bits are kept as
 written, so that synthesis can neither share one adder between the banks nor
-turn it into a ripple chain where it sees slack. The constraints hold the
-stage to 810 ps with a set_max_delay. That
-leaves about 640 ps for the logic after the 30 ps uncertainty. The stage must
-keep 150 ps of setup slack at the slow corner in the frozen design, because the
-ECO adds a compare of the descriptor's offset plus length against the length
-read from that word, and gates the write with it. At placement the stage had
+turn it into a ripple chain where it sees slack. The frozen
+constraints hold the stage to 810 ps with a set_max_delay, which leaves about
+490 ps for the logic after the bank's read, its setup and the 30 ps
+uncertainty. The stage keeps those 150 ps free at the slow corner in the frozen
+design, because the ECO adds a compare of the descriptor's offset plus length
+against the length read from that word, and gates the write with it. The ECO's
+constraints drop the set_max_delay, so the stage gets the full 640 ps back. At placement the stage had
 73.7 ps with one shared adder (run 004) and 158.9 ps with the per-bank
 datapath, before the set_max_delay was added.
 
@@ -532,6 +533,17 @@ checked against its own length. The dropped descriptor's ack has left as ACK,
 so its message completes from its other packets or ends by expiry. The ECO is
 a functional change on the signed-off slice database with outline and pins
 frozen, and all four instances are signed off again at the top.
+
+The change adds 49 registers to the slice: the packet's end (offset plus
+length) in the classification and modify stages, and the registered drop that
+sets ``err_status``. The 24-bit compare runs beside the coverage adder on the
+bank's read data, not after it, and gates the bank's write and the window
+event. The new registers become scan flops and join the nearest chain by
+location, so the chains grow by 49 flops in all and keep their ports. The ECO
+stage copies only the cones whose function changed into the routed database,
+places the new cells in the free sites beside them without moving any other
+cell, and reroutes only the nets whose pins changed. Its figures are in the
+run record of the ECO.
 
 Size
 ----
