@@ -300,8 +300,10 @@ flat-timing: $(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_slice/$(DB_finish).o
 
 # The whole sign-off run of one level
 .PHONY: $(addprefix whole-,$(SIGNED_LEVELS))
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and --release holds it to the release bars.
+SIGNOFF_FLAGS ?=
 $(addprefix whole-,$(SIGNED_LEVELS)):
-	$(SIGNOFF) signoff/$(@:whole-%=%).toml
+	$(SIGNOFF) signoff/$(@:whole-%=%).toml $(SIGNOFF_FLAGS)
 
 # Every level from the sources to GDS, then the sign-off command and the own checks. A failing step does not
 # stop the others, and any failure fails the target.
