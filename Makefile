@@ -141,10 +141,15 @@ HANDOFF_rsm_slice_eco = $(addprefix $(BUILD)/rsm_slice_eco/,$(call VIEW_FILES,rs
 HANDOFF_rsm_top_eco = $(addprefix $(BUILD)/rsm_top_eco/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
   flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
 
-.PHONY: views
-views: $(foreach level,$(SIGNED_LEVELS),$(HANDOFF_$(level)))
-	$(foreach level,$(SIGNED_LEVELS),mkdir -p $(BUILD)/views/$(level) && cp $(HANDOFF_$(level)) $(BUILD)/views/$(level)/ &&) true
-	ls -l $(addprefix $(BUILD)/views/,$(SIGNED_LEVELS))
+VIEW_LEVELS ?= $(SIGNED_LEVELS)
+
+.PHONY: views frozen-views
+views: $(foreach level,$(VIEW_LEVELS),$(HANDOFF_$(level)))
+	$(foreach level,$(VIEW_LEVELS),mkdir -p $(BUILD)/views/$(level) && cp $(HANDOFF_$(level)) $(BUILD)/views/$(level)/ &&) true
+	ls -l $(addprefix $(BUILD)/views/,$(VIEW_LEVELS))
+
+frozen-views:
+	$(MAKE) --no-print-directory views VIEW_LEVELS="$(LEVELS)"
 
 $(BUILD)/rsm_top/flat_timing_func.rpt $(BUILD)/rsm_top/flat_timing_shift.rpt $(BUILD)/rsm_top/flat_timing_func_paths.rpt \
   $(BUILD)/rsm_top/flat_timing_shift_paths.rpt &:
@@ -317,7 +322,6 @@ signoff: lock
 	$(MAKE) --no-print-directory finish LEVEL=rsm_slice
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory finish LEVEL=rsm_top
-	$(MAKE) --no-print-directory views
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
 	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
@@ -462,7 +466,7 @@ check-budgets-fails:
 	! cmp -s constraints/rsm_slice.func.sdc $(CHECK_DIR)/bad/rsm_slice.func.sdc
 	$(call expect_failure,check-budgets BUDGET_SDC=$(CHECK_DIR)/bad/rsm_slice.func.sdc BUDGET_OUT=$(CHECK_DIR)/bad/budgets.rpt,BUDGETS FAILED,$(CHECK_DIR)/bad/budgets.out)
 
-SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets
+SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets frozen-views
 
 # ECO
 # The length check is a patch on a copy of the sources, so that the frozen sources and their database still
