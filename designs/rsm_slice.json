@@ -54,6 +54,8 @@
       "+test=errors",
       "+test=axi",
       "+test=models",
+      "+test=retire_fairness",
+      "+test=credit_caps",
       "+test=workload +seed=2"
     ]
   },
