@@ -109,6 +109,19 @@ define eq_run
 	  if [ $$status -ne 0 ]; then echo "equivalence of $(1): exit $$status, not proved" >&2; exit 1; fi
 endef
 
+# ECO POINTS
+# The checker compares the frozen and the patched netlist register by register and lists the new registers
+# and every register or macro pin whose function differs. Its last round proves the rest equal.
+# $(call eco_points,FROZEN_NETLIST,PATCHED_NETLIST,OUT)
+define eco_points
+	mkdir -p $(dir $(3))logs
+	python3 tools/eco_points.py --frozen $(1) --patched $(2) --top rsm_slice \
+	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS_rsm_slice)) --clock clk --const scan_en=0 \
+	  --work $(dir $(3))eco_points --threads $(THREADS) --wall $(EQ_WALL_S) --out $(3) \
+	  > $(dir $(3))logs/eco_points.log 2>&1 || { tail -20 $(dir $(3))logs/eco_points.log; exit 1; }
+	tail -1 $(dir $(3))logs/eco_points.log
+endef
+
 # INSTALLED TOOLS
 FLOW_TOOLS = gatesyn laypnr poppy eqcheck
 
