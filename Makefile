@@ -504,6 +504,8 @@ SDC_rsm_slice_eco = $(ECO_SRC)/constraints/rsm_slice.func.sdc
 MACRO_LIBS_rsm_slice_eco = $(MACRO_LIBS_rsm_slice)
 $(eval $(call synth_rules,rsm_slice_eco))
 
+include eco/eco.mk
+
 # The ECO top is the frozen top with the ECO slice in all four instances.
 ECO_SLICE_VIEWS = $(BUILD)/rsm_slice_eco/rsm_slice.lef $(BUILD)/rsm_slice_eco/rsm_slice.slow.lib \
   $(BUILD)/rsm_slice_eco/rsm_slice.fast.lib $(BUILD)/rsm_slice_eco/rsm_slice.gds
