@@ -7,6 +7,8 @@ BUILD ?= build
 LEVEL ?= rsm_slice
 LEVELS = rsm_slice rsm_top
 SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
@@ -312,7 +314,7 @@ $(addprefix whole-,$(SIGNED_LEVELS)):
 
 # Every level from the sources to GDS, then the sign-off command and the own checks. A failing step does not
 # stop the others, and any failure fails the target.
-SIGNOFF_STEPS = whole-rsm_slice whole-rsm_top \
+SIGNOFF_STEPS = whole-rsm_slice whole-rsm_top eco eco-top whole-rsm_slice_eco whole-rsm_top_eco \
   'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=finish' 'equivalence LEVEL=rsm_top EQ_STAGE=finish' \
   flat-timing sim
@@ -466,13 +468,29 @@ check-budgets-fails:
 	! cmp -s constraints/rsm_slice.func.sdc $(CHECK_DIR)/bad/rsm_slice.func.sdc
 	$(call expect_failure,check-budgets BUDGET_SDC=$(CHECK_DIR)/bad/rsm_slice.func.sdc BUDGET_OUT=$(CHECK_DIR)/bad/budgets.rpt,BUDGETS FAILED,$(CHECK_DIR)/bad/budgets.out)
 
-SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets frozen-views
+SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-checks views
+
+# The ECO levels' own checks: scan shift and four-state outputs on their netlists, flat timing across both
+# ECO levels, and the patched bench in both simulators.
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(BUILD)/rsm_slice_eco/rsm_slice.v \
+	  SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_slice_eco.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_top SCAN_NETLIST=$(BUILD)/rsm_top_eco/rsm_top.v \
+	  SCAN_SLICE_NETLIST=$(BUILD)/rsm_slice_eco/rsm_slice.v SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_top_eco.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_slice XPROP_VIEW=final FINAL_NETLIST_rsm_slice=$(BUILD)/rsm_slice_eco/rsm_slice.v \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_slice_eco_final.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_top XPROP_VIEW=final \
+	  FINAL_NETLIST_rsm_top="$(BUILD)/rsm_slice_eco/rsm_slice.v $(BUILD)/rsm_top_eco/rsm_top.v" \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_top_eco_final.log || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory sim ECO=1 || status=1; \
+	exit $$status
 
 # ECO
 # The length check is a patch on a copy of the sources, so that the frozen sources and their database still
 # rebuild as they were. The copy's design files name the copied sources, from the project's root.
-ECO_DIR = $(BUILD)/eco
-ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_COPIED = rtl tb macros constraints design.json designs
 

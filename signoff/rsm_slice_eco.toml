@@ -14,21 +14,40 @@ sdc = ["build/eco/src/constraints/rsm_slice.shift.sdc"]
 [frozen]
 start = "build/rsm_slice/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the length check adds registers on the clock tree and replaces the cones of the changed registers"
+except = ["u_coverage.s3_end_q*", "u_dedup.s2_end_q*", "u_coverage.length_drop*", "_44155_", "_44153_", "_32211_", "_44152_", "hold4020", "_44165_"]
+reason = "the length check adds 49 registers on the clock tree, and the ECO stage removes the six gates of the old cones that drive nothing once the changed registers take their new cones"
 
 # ECO TARGETS
+# The reasons are in the ECO's run record: the cones of four changed points and 49 registers with their
+# repair, no frozen cell moved or resized, and timing at most 10 ps (setup) and 5 ps (hold) below the frozen
+# slice's 21.8 ps and 10.3 ps.
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 700
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0
+min = 0.012
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 [files]
 synth = "build/rsm_slice_eco/synth.v"

@@ -24,8 +24,18 @@ keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "p
 reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were"
 
 # ECO TARGETS
+# The top's own layout does not change, and its slack on the ECO slice's views stays within 5 ps of the
+# frozen top's (setup and hold).
 [[goal]]
 figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
 max = 0
 
 [[goal]]
