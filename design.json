@@ -48,12 +48,10 @@
       "+test=expire_race",
       "+test=peer_init",
       "+test=window",
-      "+test=backpressure",
-      "+test=errors",
+      "+test=backpressure,retire_fairness",
+      "+test=errors,credit_caps",
       "+test=axi",
       "+test=models",
-      "+test=retire_fairness",
-      "+test=credit_caps",
       "+test=workload +seed=2"
     ]
   },

@@ -83,6 +83,7 @@ module rsm_tb;
   real            period_ns;
   real            quarter_ns;
   longint         watchdog_cycles;
+  string          test_list [$];
   int             trace_peer;      // +trace_peer=N prints every event of one peer
   bit             reset_on_edge;   // +reset_on_edge: the edge-aligned resets fall exactly at the edge
   bit             watchdog_hit = 1'b0;
@@ -3858,7 +3859,22 @@ module rsm_tb;
     r_hold_data = '0;
     b_prev = 0;
     r_prev = 0;
-    watchdog_cycles = watchdog_for(test_name);
+    // A run may name several tests, separated by commas, each after a core reset of its own.
+    test_list = {};
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    watchdog_cycles = 0;
+    foreach (test_list[i]) begin
+      watchdog_cycles += watchdog_for(test_list[i]);
+    end
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     started = 1;
@@ -3875,7 +3891,19 @@ module rsm_tb;
     wait_core_up();
     tick(4);
 
-    case (test_name)
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        core_reset();
+        wait_core_up();
+        tick(4);
+      end
+      run_test(test_list[i]);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":    test_workload();
       "latency":     test_latency();
       "resets":      test_resets();
@@ -3889,9 +3917,8 @@ module rsm_tb;
       "models":      test_models();
       "retire_fairness": test_retire_fairness();
       "credit_caps": test_credit_caps();
-      default:       fail($sformatf("unknown test %s", test_name));
+      default:       fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
