@@ -87,8 +87,8 @@ First review
        descriptor's open message. An opening packet is checked against its
        own length at classification. The ack of a dropped descriptor stays as
        sent.
-     - ECO testbench case: a longer message reuses a slot, its first packet at
-       a high offset, and completes. Planned, with the ECO.
+     - ``+test=length_check`` of the ECO bench: a longer message reuses a
+       slot, its first packet at a high offset, and completes.
    * - R7
      - Slice area. About 5,900 scan flops take 2,150 um2 and left 0.086 um2 a
        cell for the rest of the first outline, less than the smallest mux. At
@@ -250,3 +250,147 @@ first interface. Each was fixed there, and each counterexample is a case of
      - Open. A non-matching tag written at such a retirement would close it.
      - The protocol and pipeline models (tag_wrap). Too long for the bench.
 
+Closure findings
+----------------
+
+A reading of the signed-off project and its runs found these, after RTL
+freeze. Each change to the RTL names its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The slice ports kept their first budget of 384 ps each way, while the
+       routed top of run 009 needed 589.5 ps outside the descriptor inputs,
+       582.6 ps outside the token inputs and 550.6 ps outside the
+       configuration outputs. The slice met timing only because its port
+       paths are short. A second top moved the configuration outputs to
+       596.4 ps.
+     - medium
+     - Each group's budget is the worse of two routed tops plus 48 ps on the
+       maximum and less 16 ps on the minimum (Integration notes, section
+       Slice budgets).
+     - ``make check-budgets`` on every routed top, and flat timing in both
+       modes.
+   * - C2
+     - Retirement while ``cmp_ready`` is low most of the time. Just before
+       each opening another peer completes a one-packet message at its head,
+       so every grant goes to the latest completion and the round-robin
+       pointer never moves. One done head waited 541 retirements and more.
+     - medium
+     - A grant to the latest completion is always followed by a pointer
+       grant. The Interface page bounds the wait at 400 retirements of other
+       peers.
+     - ``+test=backpressure,retire_fairness`` in every slice (frozen RTL
+       541, fixed RTL 134).
+   * - C3
+     - The credit counters seen at the ports had no stated width or cap, and
+       the 65,535-credit cap of the engine port was not tested.
+     - low
+     - Interface, section Credits, gives each counter, its width and its
+       outcome at the cap.
+     - ``+test=errors,credit_caps``, which fails on four broken copies of
+       the RTL.
+   * - C4
+     - Re-read slot 0 of the retirement always commits ahead of slot 1, so a
+       ready message in slot 1 can be passed by up to four messages of every
+       other peer. This is why the bound is 400 rather than about 136.
+     - low
+     - Open. Holding slot 0 while slot 1 is ready would tighten the bound but
+       puts a late signal on the grant path.
+     - ``+test=retire_fairness`` asserts the stated bound.
+   * - C5
+     - The slice's credit counts for acks, descriptors and completions wrap,
+       rather than saturate, if a partner returns more credits than it was
+       given.
+     - low
+     - None needed: the top and the slice return credits only for entries
+       they took, so the counts cannot pass their caps. Assertions in the
+       queues fire on a broken partner.
+     - ``+test=credit_caps`` and the queue assertions.
+   * - C6
+     - The four-state simulator now ends each run with a count of repeated
+       warnings, after the bench's last line. ``make sim`` read that line as
+       the verdict and failed all fourteen runs, though each printed BENCH
+       PASS.
+     - low
+     - The verdict leaves the simulator's own message lines aside.
+     - ``make sim-four-state``.
+
+Review of the length-check ECO
+------------------------------
+
+The change (Interface page, section Length check) was reviewed on the
+requirements, the specification and the RTL patch alone, by working cases
+through it cycle by cycle: back-to-back packets of one message, an opening
+packet on a reused slot, a descriptor ``msg_len`` other than the recorded one,
+peer init, expiry, reset in mid-traffic, a drop against a clear, a retirement
+re-read and the 24-bit widths. The coverage logic did what the section
+specifies in every case. These were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The plan still described the 810 ps maximum delay for the ECO build,
+       and its margin read 640 ps where the constraint leaves 490 ps.
+     - low
+     - The plan states that the ECO's constraints drop the maximum delay, and
+       gives both figures.
+     - The ECO sign-off's sdc and slack checks.
+   * - E2
+     - The flops that arm the new assertion are written by an initial block
+       and by an ``always_ff`` block, which IEEE 1800 forbids. The simulators
+       and synthesis accept it, and synthesis removes them.
+     - low
+     - None: the frozen modules arm their checks the same way, and the
+       four-state simulator only warns.
+     - Every bench run in both simulators.
+   * - E3
+     - The Interface page defined ACK as accepted, set a progress bit for
+       every packet of a slot, and kept a packet's progress against a fetch,
+       all untrue of a dropped packet.
+     - low
+     - Each rule names the ECO's exception.
+     - ``+test=length_check``.
+   * - E4
+     - After the tag alias of row M4, an opening packet is compared with the
+       old word's length and can be dropped.
+     - low
+     - Stated as the exception in the Length check section. It closes with
+       row M4.
+     - None: too long for the bench, as M4.
+   * - E5
+     - The ``err_status`` timing was given only at the slice pin, which the
+       top's testbench cannot see, and the order of an ``ERR_STATUS`` read
+       and a drop in one cycle was not stated.
+     - low
+     - An AXI read accepted after the dropped packet's ack word has left sees
+       the bit. The order of a read and a drop in one cycle is free.
+     - ``+test=length_check``.
+   * - E6
+     - A dropped packet whose bytes would have completed its message still
+       registers ``event_complete``.
+     - low
+     - None: the window and the retirement take ``event_complete`` only with
+       ``event_valid``, which a drop keeps low.
+     - ``+test=length_check`` (a drop of the completing bytes).
+   * - E7
+     - The compare adds loads on the coverage banks' read data (86 to 116
+       pins on bank 0's length bits), which slows the adder on the same
+       wires.
+     - low
+     - None: the stage gets back the 150 ps that the frozen design held free.
+     - The ECO run record, coverage stage before and after.
