@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The reassembler is delivered as one hard macro, ``rsm_top``, about
-340 x 255 um in ASAP7, with its power fed from bumps on M9. Inside it the
+The reassembler is delivered as one hard macro, ``rsm_top``, of
+356.94 x 249.75 um in ASAP7, with its power fed from bumps on M9. Inside it the
 hardened slice ``rsm_slice`` is placed four times above a spine that holds the
 top's logic and SRAMs. Field layouts, registers and the behaviour at every port
 are specified in the Interface page.
@@ -148,17 +148,67 @@ through the ECO. The rules at the slice boundary are:
 * the slice's supply pins are its M6 straps, which the top's M7 straps meet at
   every crossing,
 * the channels between slices are 10 um wide and hold no standard cells,
-* every slice port is registered inside the slice, with first budgets of
-  384 ps (40% of the period) each way from the top. Flat timing of run 009
-  leaves at least 142 ps of setup and 38 ps of hold at FF on every group of
-  slice pins, so these budgets stand.
+* every slice port is registered inside the slice, and each group of slice
+  pins has its own budget, derived from the routed top (section Slice
+  budgets).
 
 Scan chain k enters at ``scan_in[k]``, runs through chain k of ``u_slice0`` to
 ``u_slice3``, then through the top's own flops, and leaves at ``scan_out[k]``.
 A chain holds 3,534 or 3,535 flops (590 or 591 at the top and 736 in each
-slice), as the scan-shift check measured on the layout of run 009. A chain may
+slice), as the scan-shift check measured on the layout of run 010. A chain may
 invert, because the kit's scan flops have only an inverted output (chain 7
 does).
+
+Slice budgets
+-------------
+
+The slice's port budgets are taken from the routed top. For each pin of each
+of the four instances, ``flow/budgets.tcl`` links both levels flat with their
+extracted parasitics and measures the top's delay outside the pin, counted
+from the mean clock arrival at that instance's own registers, as the slice's
+port delays are. An input's figure is its latest arrival at the first cell
+inside the slice (at SS) or its earliest (at FF). An output's figure is the
+part of the period that the top uses after the last cell inside the slice,
+less the uncertainty that the slice applies itself. Each mode and corner runs
+in a session of its own.
+
+Each group's budget is the worse of two routed tops, run 009's and the first
+top laid out on the new slice, plus 48 ps on the maximum and less 16 ps on the
+minimum. The two tops moved a group's figure by up to 46 ps (configuration
+outputs, 550.6 to 596.4 ps) and 14 ps (scan inputs, at FF), so the margins
+cover one more such change. 48 ps is 5% of the period. ``make check-budgets``
+measures every routed top again and fails if a pin lies outside its budget.
+
+The table gives, for the top of run 010, the group's figure that leaves the
+least margin to its budget, and the instance that sets it. The flat-timing
+slack is the worst path through any pin of the group, setup at SS and hold at
+FF, from ``make flat-timing``.
+
+================== ===== =================== ====== ================= ====== ===== =====
+group              dir   outside at SS (ps)  budget outside at FF (ps) budget setup hold
+================== ===== =================== ====== ================= ====== ===== =====
+acks               out   467.8 (u_slice3)    513    3.4 (u_slice1)    -21    275.0 50.4
+acks               in    389.1 (u_slice3)    506    70.7 (u_slice1)   61
+descriptors        in    608.8 (u_slice3)    638    37.4 (u_slice0)   4      194.3 56.3
+descriptors        out   234.6 (u_slice3)    299    20.7 (u_slice1)   6
+tokens             in    610.0 (u_slice3)    631    40.7 (u_slice1)   35     192.1 69.1
+tokens             out   503.2 (u_slice3)    552    18.6 (u_slice1)   3
+configuration      in    477.8 (u_slice3)    493    45.6 (u_slice1)   29     288.4 46.6
+configuration      out   453.1 (u_slice0)    645    9.2 (u_slice1)    2
+completions        out   526.0 (u_slice0)    574    8.4 (u_slice2)    -6     207.4 48.1
+completions        in    328.8 (u_slice0)    387    52.0 (u_slice2)   30
+reset              in    248.7 (u_slice3)    334    40.1 (u_slice0)   20     549.9 59.2
+scan, ``func``     in    601.7 (u_slice0)    659    7.9 (u_slice0)    -16    111.7 45.8
+scan, ``func``     out   374.6 (u_slice3)    471    86.2 (u_slice0)   50
+================== ===== =================== ====== ================= ====== ===== =====
+
+In mode ``shift`` the functional groups keep the same budgets, and the scan
+inputs get 5,179 ps, because those of ``u_slice0`` come straight from the top's
+scan ports, whose own budget is half the 10 ns period. The budgets stand in
+the slice's SDC of each mode, and the sign-off configuration holds the SDC to
+them. The tightest margins are the configuration inputs (15.2 ps) and the
+token inputs at FF (5.7 ps), which moved most between tops: a later top layout
+must be checked with ``make check-budgets`` before the slice views are reused.
 
 Power
 -----
@@ -166,34 +216,90 @@ Power
 Each rail has bumps at 50 um pitch, offset by 25 um from the other rail's,
 landing on the M9 straps of the top's M8 and M9 mesh. The static IR-drop limit
 of 3% per rail is split into 2% for the top and 1% for each slice. Every SRAM
-counts 3 mW (57 mW for the 19). The block's total power is not yet measured.
+counts 3 mW (57 mW for the 19).
+
+The power below is the sign-off command's, at the typical corner, from the
+activity of the testbench's sustained workload (``+test=workload``, 26.0 us at
+one descriptor per cycle spread over the four slices), run on each level's
+final netlist. It is an estimate, because the SRAM and register-file views are
+typical only and their power is the 3 mW that the specification assumes.
+
+=============== ============ ============= ============ ===================
+level           total (mW)   macros (mW)   leakage (mW) IR drop, worst rail
+=============== ============ ============= ============ ===================
+``rsm_slice``   30.2         26.6          0.55         0.764% (limit 1%)
+``rsm_top``     146.7        141.6         0.41         1.078% (limit 2%)
+=============== ============ ============= ============ ===================
+
+At the top, each slice counts as a macro with the power of its own run, so
+the top's 146.7 mW is the whole block. The drops of the two levels add to
+1.84% against the 3% limit.
 
 Hand-off views
 --------------
 
-``make views`` collects the views of both levels into ``build/views/LEVEL/``
-(LEVEL is ``rsm_slice`` or ``rsm_top``) after ``make signoff`` or the layout
-targets have built them. None of them is committed.
+``make views`` builds and collects the views of the frozen design and of the
+ECO into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``, ``rsm_top``,
+``rsm_slice_eco`` or ``rsm_top_eco``. ``make signoff`` ends with it. Every view
+is rebuilt from the sources, and none is committed.
 
-================= ============================================ ====================================
+================= ============================================ =========================================
 view              contents                                     file
-================= ============================================ ====================================
-GDS               layout, slices merged at the top             ``LEVEL.gds``
-LEF               abstract of the slice: outline, pins,        ``rsm_slice.lef``
-                  obstructions
-Liberty           timing model of the slice, one file per      ``rsm_slice.slow.lib``,
-                  corner (SS, TT, FF)                          ``rsm_slice.typical.lib``,
-                                                               ``rsm_slice.fast.lib``
+================= ============================================ =========================================
+GDS               layout; at the top with the slices merged    ``LEVEL.gds``
+LEF               abstract: outline, pins, obstructions        ``LEVEL.lef``
+Liberty           timing model, one file per corner            ``LEVEL.slow.lib``, ``LEVEL.typical.lib``,
+                  (SS, TT, FF)                                 ``LEVEL.fast.lib``
 netlist           routed netlist with scan chains              ``LEVEL.v``
 SPEF              extracted parasitics                         ``LEVEL.spef``
 SDC               constraints per mode                         ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-================= ============================================ ====================================
+slice budgets     the check of every slice pin against its     ``budgets.rpt`` (slice)
+                  budget on the routed top
+flat timing       both levels linked flat, each mode           ``flat_timing_MODE.rpt`` and
+                                                               ``flat_timing_MODE_paths.rpt`` (top)
+ECO database      the routed slice after the ECO, with its     ``final.odb``, ``final.def``,
+                  report                                       ``eco.rpt`` (``rsm_slice_eco``)
+================= ============================================ =========================================
 
-The top is the block's outermost level, so no abstract or timing model is
-written for it. The ECO levels are not built yet.
+File names keep the module names, so the ECO's slice files are named
+``rsm_slice.*`` in ``build/views/rsm_slice_eco/``. ``rsm_top`` is handed over
+as one hard macro, so it has its own LEF and Liberty views, written on the
+slice views of its own build. ASAP7 has one set of extraction rules, so each
+level has one SPEF. Each Liberty view is written in a session of its own
+corner, from constraints without the ports' driving cell, because that cell
+would be counted into every arc.
 
-ASAP7 has one set of extraction rules, so each level has one SPEF. The
-Liberty views are written one corner at a time, from constraints without the
-driving cell of the ports. The hand-over also includes the slice budgets and
-the flat timing results across both levels, which stand in the run records
-(run 009). The routed ECO database does not exist yet.
+The length-check ECO
+--------------------
+
+The ECO adds the length check of the Interface page, section Length check, to
+the signed-off slice. It differs from the frozen design as follows:
+
+* The slice's outline, pins, pin order, LEF and port budgets are unchanged,
+  and so is the top's own layout, cell for cell and wire for wire. Only the
+  GDS, netlist, SPEF and Liberty views of the slice change, and the top's GDS
+  with them.
+* The slice gains 49 registers and the logic of the compare. The ECO stage
+  places them in free sites beside the coverage datapath and moves no other
+  cell. The new registers are scan flops in the existing chains, which grow
+  from 736 to 742 or 743 flops in each slice.
+* The ECO's constraints drop the 810 ps maximum delay that held 150 ps free on
+  the coverage stage in the frozen design.
+* ``err_status`` also reports length drops, and ``ERR_STATUS`` of the top with
+  it.
+
+The figures of the ECO stage (cells added, nets rerouted, timing of the
+coverage stage before and after) are in its run record.
+
+What rests on estimates or was not run
+--------------------------------------
+
+* Timing, power and IR drop rest on the SRAM and register-file views, which
+  are typical only. Their delays carry a 10% derate each way, and their power
+  is the 3 mW a macro that the specification assumes.
+* The flat timing runs at SS and FF only. The typical corner is timed by the
+  sign-off command on each level with the slice's views.
+* The antenna check has nothing to judge, because the kit has no antenna
+  rules.
+* The slice's budgets hold on the routed top of run 010. Another top layout
+  needs ``make check-budgets`` before the views are reused.
