@@ -25,7 +25,15 @@ reason = "the ECO changes only the inside of the slice, whose outline and pins s
 
 # ECO TARGETS
 # The top's own layout does not change, and its slack on the ECO slice's views stays within 5 ps of the
-# frozen top's (setup and hold).
+# frozen top's 99.3 ps (setup) and 9.6 ps (hold).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.094
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0046
+
 [[goal]]
 figure = "cells_added"
 max = 0
