@@ -472,9 +472,32 @@ SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-ch
 
 # The ECO levels' own checks: scan shift and four-state outputs on their netlists, flat timing across both
 # ECO levels, and the patched bench in both simulators.
+# The ECO top keeps the frozen top's layout. Its DEF, netlist and SPEF must equal the frozen top's, since the
+# sign-off command's frozen check refuses a layout equal to its start.
+ECO_TOP_FILES = final.def rsm_top.v rsm_top.spef
+ECO_TOP_FROZEN ?= $(BUILD)/rsm_top
+
+.PHONY: check-eco-top check-eco-top-fails
+check-eco-top: $(BUILD)/rsm_top_eco/final.odb
+	status=0; \
+	for file in $(ECO_TOP_FILES); do \
+	  if cmp -s $(ECO_TOP_FROZEN)/$$file $(BUILD)/rsm_top_eco/$$file; then echo "same $$file"; \
+	  else echo "DIFFERS $$file"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ECO TOP UNCHANGED"; else echo "ECO TOP CHANGED"; fi; \
+	exit $$status
+
+check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
+	mkdir -p $(CHECK_DIR)/bad/rsm_top
+	cp $(addprefix $(BUILD)/rsm_top/,$(ECO_TOP_FILES)) $(CHECK_DIR)/bad/rsm_top/
+	sed -i -f tests/cases/check_eco_top/move_cell.sed $(CHECK_DIR)/bad/rsm_top/final.def
+	! cmp -s $(BUILD)/rsm_top/final.def $(CHECK_DIR)/bad/rsm_top/final.def
+	$(call expect_failure,check-eco-top ECO_TOP_FROZEN=$(CHECK_DIR)/bad/rsm_top,ECO TOP CHANGED,$(CHECK_DIR)/bad/eco_top.out)
+
 .PHONY: eco-checks
 eco-checks:
 	status=0; \
+	$(MAKE) --no-print-directory check-eco-top || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(BUILD)/rsm_slice_eco/rsm_slice.v \
 	  SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_slice_eco.log || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_top SCAN_NETLIST=$(BUILD)/rsm_top_eco/rsm_top.v \

@@ -24,8 +24,9 @@ keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "p
 reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were"
 
 # ECO TARGETS
-# The top's own layout does not change, and its slack on the ECO slice's views stays within 5 ps of the
-# frozen top's 99.3 ps (setup) and 9.6 ps (hold).
+# The top's own layout does not change: make check-eco-top holds its DEF, netlist and SPEF equal to the frozen
+# top's. Its slack on the ECO slice's views stays within 5 ps of the frozen top's 99.3 ps (setup) and 9.6 ps
+# (hold).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.094
@@ -33,22 +34,6 @@ min = 0.094
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0046
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [files]
 synth = "build/rsm_top/synth.v"
