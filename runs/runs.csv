@@ -10,3 +10,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 008,rsm_top,route,72.1,0,10.1,0,0,3072.5,,17151,committed RTL; netlist 6932b70f; hold repaired on extracted wires; sign-off setup +74.7 hold +11.4 ps (--only); flat func setup +36.4 hold +10.1 ps
 009,rsm_slice,signoff,44.3,0,6.4,0,0,4674.5,53.21,29062,frozen RTL 81feff4; netlist bbe019a5 (layout as run 008); SIGNOFF PASS; IR 0.764%; coverage 99.7/99.6%; mutants 93.3/85.0%
 009,rsm_top,signoff,94.3,0,9.4,0,0,3054.0,,16802,scan chains through the slices first; no lockup latch before scan_out; SIGNOFF PASS; IR 1.077%; flat func setup +36.4 hold +9.5 ps
+010,rsm_slice,signoff,21.8,0,10.3,0,0,4636.1,52.95,29073,clean make signoff at 4aa7cb9; budgets from the top; arbiter fix; SIGNOFF PASS; IR 0.764%
+010,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean make signoff at 4aa7cb9; SIGNOFF PASS; IR 1.078%; flat func setup +28.9 hold +10.2 ps
+010,rsm_slice_eco,signoff,19.6,0,10.3,0,0,,53.28,29396,ECO stage on the run-010 slice; 329 cells added, 6 removed, 594 nets rerouted; SIGNOFF PASS
+010,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen top on the ECO slice views; SIGNOFF FAIL on frozen (start equals final) and its goals
