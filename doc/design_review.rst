@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice against the requirements, by working concrete
 cases through it step by step. Each row below is a fault that a failing case
 showed, with the fix now in the specification, or the reason for none, and the
-bench run or flow step that covers it. The bench results named below are those
-of the whole sign-off run of each level on the layout of run 009.
+bench run or flow step that covers it. Every bench run named below passed in
+the whole sign-off runs of run 010, on the frozen levels and, for the ECO's
+rows, on the ECO levels.
 
 First review
 ------------
