@@ -78,7 +78,7 @@ Figures
      - 99.7 / 99.6
      - 99.5 / 99.3
    * - mutants caught, all / control (%)
-     - see below
+     - 93.3 / 85.0
      - 96.7 / 90.0
      - 96.7 / 85.0
      - 93.3 / 90.0
@@ -88,9 +88,9 @@ Figures
      - 0 / 0 / clean
      - 0 / 0 / clean
 
-The slice's own report was overwritten by the release run that followed, so
-its coverage and mutant figures are those of that run (section Release in the
-README); this run printed PASS for both. ``desc_per_kcycle`` is 1000 and the
+The slice's own report was overwritten by the release run that followed on
+the same build, so its mutant figures are those of that run; this run printed
+PASS for coverage and mutants. ``desc_per_kcycle`` is 1000 and the
 ack latency 9 cycles at every level, and the retirement test's worst wait is
 134 retirements.
 
