@@ -184,23 +184,23 @@ least margin to its budget, and the instance that sets it. The flat-timing
 slack is the worst path through any pin of the group, setup at SS and hold at
 FF, from ``make flat-timing``.
 
-================== ===== =================== ====== ================= ====== ===== =====
+================== ===== =================== ====== ================== ====== ===== =====
 group              dir   outside at SS (ps)  budget outside at FF (ps) budget setup hold
-================== ===== =================== ====== ================= ====== ===== =====
-acks               out   467.8 (u_slice3)    513    3.4 (u_slice1)    -21    275.0 50.4
-acks               in    389.1 (u_slice3)    506    70.7 (u_slice1)   61
-descriptors        in    608.8 (u_slice3)    638    37.4 (u_slice0)   4      194.3 56.3
-descriptors        out   234.6 (u_slice3)    299    20.7 (u_slice1)   6
-tokens             in    610.0 (u_slice3)    631    40.7 (u_slice1)   35     192.1 69.1
-tokens             out   503.2 (u_slice3)    552    18.6 (u_slice1)   3
-configuration      in    477.8 (u_slice3)    493    45.6 (u_slice1)   29     288.4 46.6
-configuration      out   453.1 (u_slice0)    645    9.2 (u_slice1)    2
-completions        out   526.0 (u_slice0)    574    8.4 (u_slice2)    -6     207.4 48.1
-completions        in    328.8 (u_slice0)    387    52.0 (u_slice2)   30
-reset              in    248.7 (u_slice3)    334    40.1 (u_slice0)   20     549.9 59.2
-scan, ``func``     in    601.7 (u_slice0)    659    7.9 (u_slice0)    -16    111.7 45.8
-scan, ``func``     out   374.6 (u_slice3)    471    86.2 (u_slice0)   50
-================== ===== =================== ====== ================= ====== ===== =====
+================== ===== =================== ====== ================== ====== ===== =====
+acks               out   467.8 (u_slice3)    513    3.4 (u_slice1)     -21    275.0 50.4
+acks               in    389.1 (u_slice3)    506    70.7 (u_slice1)    61
+descriptors        in    608.8 (u_slice3)    638    37.4 (u_slice0)    4      194.3 56.3
+descriptors        out   234.6 (u_slice3)    299    20.7 (u_slice1)    6
+tokens             in    610.0 (u_slice3)    631    40.7 (u_slice1)    35     192.1 69.1
+tokens             out   503.2 (u_slice3)    552    18.6 (u_slice1)    3
+configuration      in    477.8 (u_slice3)    493    45.6 (u_slice1)    29     288.4 46.6
+configuration      out   453.1 (u_slice0)    645    9.2 (u_slice1)     2
+completions        out   526.0 (u_slice0)    574    8.4 (u_slice2)     -6     207.4 48.1
+completions        in    328.8 (u_slice0)    387    52.0 (u_slice2)    30
+reset              in    248.7 (u_slice3)    334    40.1 (u_slice0)    20     549.9 59.2
+scan, ``func``     in    601.7 (u_slice0)    659    7.9 (u_slice0)     -16    111.7 45.8
+scan, ``func``     out   374.6 (u_slice3)    471    86.2 (u_slice0)    50
+================== ===== =================== ====== ================== ====== ===== =====
 
 In mode ``shift`` the functional groups keep the same budgets, and the scan
 inputs get 5,179 ps, because those of ``u_slice0`` come straight from the top's
