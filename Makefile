@@ -277,14 +277,20 @@ endif
 SIGNOFF = signoff run -j $(THREADS)
 
 # The early run of a placed level reads its stitched global placement; a level that is not placed yet, its netlist.
+# The ECO slice is judged on its resynthesised netlist, and the ECO top on the frozen top's netlist with the
+# patched design files.
+EARLY_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco
 EARLY_rsm_slice ?= $(BUILD)/rsm_slice/$(DB_scan_stitch).def
 EARLY_rsm_top ?= $(BUILD)/rsm_top/synth.v
+EARLY_rsm_slice_eco ?= $(BUILD)/rsm_slice_eco/synth.v
+EARLY_rsm_top_eco ?= $(BUILD)/rsm_top/synth.v
 
-.PHONY: early $(addprefix early-,$(LEVELS))
-early: $(addprefix early-,$(LEVELS))
+.PHONY: early $(addprefix early-,$(EARLY_LEVELS))
+early: $(addprefix early-,$(EARLY_LEVELS))
 
-$(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_$(level))))
-$(addprefix early-,$(LEVELS)):
+$(foreach level,$(EARLY_LEVELS),$(eval early-$(level): $$(EARLY_$(level))))
+early-rsm_slice_eco early-rsm_top_eco: $(ECO_DIR)/patched
+$(addprefix early-,$(EARLY_LEVELS)):
 	$(SIGNOFF) signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/$(@:early-%=%).early
 
 .PHONY: lock signoff-checks
@@ -293,11 +299,11 @@ lock:
 
 # The checks that need only the sources, for each level in a folder of its own.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-signoff-checks:
-	status=0; \
-	$(SIGNOFF) signoff/rsm_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rsm_slice.ci || status=1; \
-	$(SIGNOFF) signoff/rsm_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rsm_top.ci || status=1; \
-	exit $$status
+.PHONY: $(addprefix signoff-checks-,$(LEVELS))
+signoff-checks: $(addprefix signoff-checks-,$(LEVELS))
+
+$(addprefix signoff-checks-,$(LEVELS)):
+	$(SIGNOFF) signoff/$(@:signoff-checks-%=%).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$(@:signoff-checks-%=%).ci
 
 # Flat timing of the top with both levels' netlists and parasitics, in each mode
 .PHONY: flat-timing
@@ -571,15 +577,41 @@ flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the slice flow through its stitched global placement with the
-# placement check, equivalence of that netlist with the RTL, the early sign-off runs and the floorplan check.
-# Every step runs, and any failure fails the target.
-CI_STEPS = signoff-checks 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
-  'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
+# placement check, equivalence of that netlist with the RTL, the early sign-off runs of all four levels and the
+# floorplan check. The three lanes share no target (the ECO's copy and the top's netlist are made in one lane
+# only) and run side by side, each step after the one before it in its lane. Every step runs, and any failure,
+# or a lane that does not end, fails the target.
+CI_LANES = slice top layout
+CI_STEPS_slice = signoff-checks-rsm_slice
+CI_STEPS_top = signoff-checks-rsm_top early-rsm_top early-rsm_top_eco early-rsm_slice_eco
+CI_STEPS_layout = 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
+  'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early-rsm_slice 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
+CI_LOGS = $(BUILD)/ci
+
+# $(call ci_lane,LANE)
+define ci_lane
+( for step in $(CI_STEPS_$(1)); do \
+    start=$$(date +%s); verdict=pass; \
+    echo "== $$step" >> $(CI_LOGS)/$(1).log; \
+    $(MAKE) --no-print-directory $$step >> $(CI_LOGS)/$(1).log 2>&1 || verdict=FAIL; \
+    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_LOGS)/$(1).steps; \
+  done; echo "ended" > $(CI_LOGS)/$(1).ended ) &
+endef
 
 .PHONY: ci
 ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
 	failed=""; \
-	for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
+	$(MAKE) --no-print-directory eco-src || failed=eco-src; \
+	$(foreach lane,$(CI_LANES),$(call ci_lane,$(lane))) \
+	wait; \
+	for lane in $(CI_LANES); do \
+	  echo "==== lane $$lane"; cat $(CI_LOGS)/$$lane.log; \
+	  test -e $(CI_LOGS)/$$lane.ended || failed="$$failed, lane $$lane did not end"; \
+	done; \
+	echo "==== steps"; cat $(addprefix $(CI_LOGS)/,$(addsuffix .steps,$(CI_LANES))); \
+	failed="$$failed$$(sed -n 's/^FAIL \(.*\) ([0-9]* s)$$/, \1/p' $(CI_LOGS)/*.steps | tr -d '\n')"; \
 	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
 
 .PHONY: clean
