@@ -3,11 +3,11 @@ design = "build/eco/design.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rsm_top.func.sdc"]
+sdc = ["build/eco/src/constraints/rsm_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rsm_top.shift.sdc"]
+sdc = ["build/eco/src/constraints/rsm_top.shift.sdc"]
 
 # All four instances take the ECO slice, whose own run must pass first.
 [[macro]]
