@@ -44,14 +44,14 @@
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=loss",
+      "+test=loss,expire_rows",
       "+test=expire_race",
-      "+test=peer_init",
+      "+test=peer_init,init_base",
       "+test=window",
       "+test=backpressure,retire_fairness",
       "+test=errors,credit_caps",
       "+test=axi",
-      "+test=models",
+      "+test=models,init_reread",
       "+test=workload +seed=2"
     ]
   },

@@ -2,25 +2,25 @@ diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -49,7 +49,7 @@
-       "+test=peer_init",
+       "+test=peer_init,init_base",
        "+test=window",
        "+test=backpressure,retire_fairness",
 -      "+test=errors,credit_caps",
 +      "+test=errors,length_check,credit_caps",
        "+test=axi",
-       "+test=models",
+       "+test=models,init_reread",
        "+test=workload +seed=2"
 diff -ruN a/designs/rsm_slice.json b/designs/rsm_slice.json
 --- a/designs/rsm_slice.json
 +++ b/designs/rsm_slice.json
 @@ -51,7 +51,7 @@
-       "+test=peer_init",
+       "+test=peer_init,init_base",
        "+test=window",
        "+test=backpressure,retire_fairness",
 -      "+test=errors,credit_caps",
 +      "+test=errors,length_check,credit_caps",
        "+test=axi",
-       "+test=models",
+       "+test=models,init_reread",
        "+test=workload +seed=2"
 diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
 --- a/tb/rsm_ref_model.sv
@@ -374,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // AXI
    task automatic test_axi();
      bit [31:0] value;
-@@ -3913,6 +4199,7 @@
+@@ -4089,6 +4375,7 @@
        "window":      test_window();
        "backpressure": test_backpressure();
        "errors":      test_errors();

@@ -3765,6 +3765,182 @@ module rsm_tb;
     end
   endtask
 
+  // PEER INIT BASE
+  // A peer init leaves no PSN of the new window received, whatever the lap and position of the new base. Four
+  // peers of slice 0 take the base in each of the 16 groups of 16 positions on both laps, at varied offsets.
+  // After each init the peer sends one message with a packet at every position of the base's group, half of
+  // them on the next lap, and at one position of every other group.
+  task automatic test_init_base();
+    int peers[4];
+    bit [15:0] base[4];
+    bit [15:0] head[4];
+    int ids[$];
+    for (int i = 0; i < 4; i++) begin
+      peers[i] = peer_of(0, 22 + i);
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        int combo;
+        combo = 4 * round + i;
+        base[i] = 16'((combo << 9) | ((combo / 16) << 8) | ((combo % 16) << 4) | ((5 * combo + 3) % 16));
+        head[i] = 16'(16'h0200 + 3 * combo);
+        wait_peer_quiet(peers[i]);
+        peer_init(peers[i], base[i], head[i]);
+      end
+      ids.delete();
+      for (int n = 0; n < 31; n++) begin
+        for (int i = 0; i < 4; i++) begin
+          int group;
+          int position;
+          group = int'(base[i][7:4]);
+          if (n < 16) begin
+            position = 16 * group + n;
+          end else begin
+            position = 16 * ((group + n - 15) % 16) + (4 * round + i + n) % 16;
+          end
+          ids.push_back(push_desc(pkt(peers[i], base[i] + 16'((position - int'(base[i][7:0])) & 255), head[i], n * 64,
+                                      64, 31 * 64)));
+        end
+      end
+      wait_sent();
+      foreach (ids[k]) begin
+        expect_kind(ids[k], KIND_ACK, $sformatf("peer init to base 0x%04h, packet %0d", base[k % 4], k / 4));
+      end
+      for (int i = 0; i < 4; i++) begin
+        expect_cmp(peers[i], head[i], 31 * 64, 2'd0, 300, $sformatf("peer init to base 0x%04h", base[i]));
+      end
+    end
+    quiesce("peer init base");
+    check_registers("peer init base");
+  endtask
+
+  // EXPIRE ROWS
+  // Every peer stalls one message: in its head slot where its local number has an even count of ones, and in
+  // the next slot where the count is odd, behind a complete head message. Local numbers that differ in one bit
+  // then stall in different slots, so each message expires only by the expire command of its own row.
+  task automatic test_expire_rows();
+    bit [15:0] stalled[256];
+    longint deadline;
+    int missing;
+    int index;
+    reg_write(REG_TIMEOUT, 32'd1);
+    reg_write(REG_RETRIES, 32'd0);
+    cmp_log.delete();
+    tmo_log.delete();
+    for (int p = 0; p < 256; p++) begin
+      bit [15:0] base;
+      bit [15:0] head;
+      base = fresh_psn(p);
+      head = model.peers[p].head;
+      if ($countones(local_of(p)) % 2 == 1) begin
+        void'(push_desc(pkt(p, base, head, 0, 64, 64)));
+        stalled[p] = head + 16'd1;
+        void'(push_desc(pkt(p, base + 16'd1, stalled[p], 0, 64, 128)));
+      end else begin
+        stalled[p] = head;
+        void'(push_desc(pkt(p, base, stalled[p], 0, 64, 128)));
+      end
+    end
+    wait_sent();
+    deadline = cycle + 4 * SWEEP_CYCLES;
+    missing = 256;
+    while (missing > 0 && cycle < deadline) begin
+      tick(64);
+      missing = 0;
+      for (int p = 0; p < 256; p++) begin
+        if (find_cmp(p, stalled[p]) < 0) begin
+          missing++;
+        end
+      end
+    end
+    for (int p = 0; p < 256; p++) begin
+      index = find_cmp(p, stalled[p]);
+      if (index < 0) begin
+        fail($sformatf("expire rows: peer %0d (slice %0d row %0d) msn %0d did not expire", p, slice_of(p),
+                       local_of(p), stalled[p]));
+      end else if (cmp_log[index].status != 2'd1 || count_cmp(p, stalled[p]) != 1) begin
+        fail($sformatf("expire rows: peer %0d msn %0d retired %0d times, first with status %0d", p, stalled[p],
+                       count_cmp(p, stalled[p]), cmp_log[index].status));
+      end
+      if ($countones(local_of(p)) % 2 == 1) begin
+        expect_cmp(p, stalled[p] - 16'd1, 64, 2'd0, 0, "expire rows, message ahead of the stalled one");
+      end
+    end
+    quiesce("expire rows");
+    check_registers("expire rows");
+  endtask
+
+  // PEER INIT OVER A RE-READ
+  // With the retirement FIFO and the completion queues of slice 0 full, a complete message of the victim is
+  // held with the latest completion record, and a later completion of another peer sends it to the re-read slot
+  // of its bank (bank 1) to wait for room. A peer init of the victim then drops it, and the victim's next
+  // message must retire as usual.
+  localparam int REREAD_FILL = 70;
+
+  task automatic test_init_reread();
+    int victim;
+    int other;
+    int fillers[$];
+    int filled;
+    int id;
+    longint deadline;
+    victim = peer_of(0, 3);
+    other = peer_of(0, 4);
+    cmp_permille = 0;
+
+    // 64 places in the FIFO, 4 in the top's queue and 2 in its port stage
+    for (int l = 10; l < 10 + REREAD_FILL / 2; l++) begin
+      fillers.push_back(peer_of(0, l));
+      for (int m = 0; m < 2; m++) begin
+        void'(push_desc(pkt(peer_of(0, l), m, m, 0, 64, 64)));
+      end
+    end
+    wait_sent();
+    deadline = cycle + 1000;
+    filled = 0;
+    while (filled < REREAD_FILL && cycle < deadline) begin
+      tick();
+      filled = 0;
+      foreach (fillers[k]) begin
+        filled += credit_count[fillers[k]];
+      end
+    end
+    if (filled != REREAD_FILL) begin
+      abort($sformatf("peer init over a re-read: %0d retirements with cmp_ready low, expected %0d", filled,
+                      REREAD_FILL));
+    end
+    tick(50);
+
+    id = push_desc(pkt(victim, 0, 0, 0, 64, 64));
+    expect_kind(id, KIND_ACK, "peer init over a re-read, victim");
+    tick(30);
+    id = push_desc(pkt(other, 0, 0, 0, 64, 64));
+    expect_kind(id, KIND_ACK, "peer init over a re-read, later completion");
+    tick(30);
+    if (credit_count[victim] != 0 || credit_count[other] != 0) begin
+      abort("peer init over a re-read: a message retired into a full FIFO");
+    end
+    peer_init(victim, 16'h0040, 16'h0008);
+    deadline = cycle + 1000;
+    while (init_done_at[victim].size() == 0 && cycle < deadline) begin
+      tick();
+    end
+    if (init_done_at[victim].size() == 0) begin
+      abort("peer init over a re-read: no INIT_DONE");
+    end
+
+    cmp_permille = 1000;
+    id = push_desc(pkt(victim, 16'h0040, 16'h0008, 0, 64, 64));
+    expect_kind(id, KIND_ACK, "peer init over a re-read, new message");
+    expect_cmp(victim, 16'h0008, 64, 2'd0, 300, "peer init over a re-read, new message");
+    expect_cmp(other, 0, 64, 2'd0, 300, "peer init over a re-read, later completion");
+    if (find_cmp(victim, 0) >= 0) begin
+      fail("peer init over a re-read: the dropped message completed");
+    end
+    quiesce("peer init over a re-read");
+    check_registers("peer init over a re-read");
+  endtask
+
 
   // MAIN
   initial begin
@@ -3917,6 +4093,9 @@ module rsm_tb;
       "models":      test_models();
       "retire_fairness": test_retire_fairness();
       "credit_caps": test_credit_caps();
+      "init_base":   test_init_base();
+      "expire_rows": test_expire_rows();
+      "init_reread": test_init_reread();
       default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask
