@@ -49,7 +49,7 @@
       "+test=loss",
       "+test=expire_race",
       "+test=peer_init",
-      "+test=window",
+      "+test=window,window_spacing,coverage_carry",
       "+test=backpressure,retire_fairness",
       "+test=errors,credit_caps",
       "+test=axi",

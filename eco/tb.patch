@@ -3,7 +3,7 @@ diff -ruN a/design.json b/design.json
 +++ b/design.json
 @@ -49,7 +49,7 @@
        "+test=peer_init",
-       "+test=window",
+       "+test=window,window_spacing,coverage_carry",
        "+test=backpressure,retire_fairness",
 -      "+test=errors,credit_caps",
 +      "+test=errors,length_check,credit_caps",
@@ -15,7 +15,7 @@ diff -ruN a/designs/rsm_slice.json b/designs/rsm_slice.json
 +++ b/designs/rsm_slice.json
 @@ -51,7 +51,7 @@
        "+test=peer_init",
-       "+test=window",
+       "+test=window,window_spacing,coverage_carry",
        "+test=backpressure,retire_fairness",
 -      "+test=errors,credit_caps",
 +      "+test=errors,length_check,credit_caps",
@@ -81,7 +81,7 @@ diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -3341,6 +3341,292 @@
+@@ -3474,6 +3474,292 @@
      expect_kind(id, kind, what);
    endtask
  
@@ -374,8 +374,8 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // AXI
    task automatic test_axi();
      bit [31:0] value;
-@@ -3913,6 +4199,7 @@
-       "window":      test_window();
+@@ -4048,6 +4334,7 @@
+       "coverage_carry": test_coverage_carry();
        "backpressure": test_backpressure();
        "errors":      test_errors();
 +      "length_check": test_length_check();

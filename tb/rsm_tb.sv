@@ -2705,6 +2705,139 @@ module rsm_tb;
     quiesce("base on every row");
   endtask
 
+  // WINDOW SPACING
+  // A packet must be judged against the base that the packet of its peer just before it has moved, whatever
+  // the spacing at which the slice issues the two. The second packet lies 256 above the first, so it is inside
+  // the window only once the base has passed the first. Every row of every slice, at issue spacings of 2 to 4
+  // cycles, with nothing else of the slice in between.
+  localparam int SPACING_FIRST = 2;
+  localparam int SPACING_LAST = 4;
+
+  task automatic test_window_spacing();
+    desc_t     plan[longint];
+    int        id_at[longint];
+    longint    pair_time[$];
+    int        pair_gap[$];
+    longint    last_used[4];
+    longint    start;
+    longint    finish;
+    int        wrong;
+    bit [15:0] psn[256];
+    bit [15:0] msn[256];
+
+    for (int p = 0; p < 256; p++) begin
+      psn[p] = model.peers[p].base;
+      msn[p] = model.peers[p].head;
+    end
+
+    // each pair at the earliest free cycles, at least two cycles after the slice's last descriptor
+    start = 0;
+    for (int s = 0; s < 4; s++) begin
+      last_used[s] = -8;
+    end
+    for (int gap = SPACING_FIRST; gap <= SPACING_LAST; gap++) begin
+      for (int l = 0; l < 64; l++) begin
+        for (int s = 0; s < 4; s++) begin
+          int p;
+          longint t;
+          p = peer_of(s, l);
+          t = start > last_used[s] + 2 ? start : last_used[s] + 2;
+          while (plan.exists(t) || plan.exists(t + gap)) begin
+            t++;
+          end
+          plan[t] = pkt(p, psn[p], msn[p], 0, 64, 128);
+          plan[t + gap] = pkt(p, psn[p] + 16'd256, msn[p], 64, 64, 128);
+          pair_time.push_back(t);
+          pair_gap.push_back(gap);
+          last_used[s] = t + gap;
+          psn[p]++;
+          msn[p]++;
+        end
+        start = last_used[0];
+        for (int s = 1; s < 4; s++) begin
+          if (last_used[s] < start) begin
+            start = last_used[s];
+          end
+        end
+      end
+    end
+
+    // one descriptor offered in each planned cycle
+    finish = 0;
+    foreach (plan[t]) begin
+      if (t > finish) begin
+        finish = t;
+      end
+    end
+    for (longint t = 0; t <= finish; t++) begin
+      if (plan.exists(t)) begin
+        id_at[t] = push_desc(plan[t]);
+      end
+      tick();
+    end
+    wait_sent();
+
+    wrong = 0;
+    foreach (pair_time[i]) begin
+      int first;
+      int second;
+      first = id_at[pair_time[i]];
+      second = id_at[pair_time[i] + pair_gap[i]];
+      expect_kind(second, KIND_ACK, $sformatf("window spacing %0d, 256 above the packet that moved the base",
+                                              pair_gap[i]));
+      if (model.accepted_at[second] - model.accepted_at[first] != pair_gap[i]) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("window spacing: %0d of %0d pairs not taken at their planned spacing", wrong,
+                     pair_time.size()));
+    end
+    $display("window spacing: %0d pairs over %0d cycles", pair_time.size(), finish + 1);
+    quiesce("window spacing");
+    check_registers("window spacing");
+  endtask
+
+  // COVERAGE CARRY
+  // Covered bytes that carry from bit 15 into the upper byte, in both banks of every slice. Message 0 takes
+  // 65,535 + 65,535 + 100 bytes, and message 8 opens in the same slot with a length that carries against the low
+  // bytes of message 0's word. Each completes only if the carry went into the upper byte alone.
+  task automatic test_coverage_carry();
+    int peers[8];
+    int id;
+
+    for (int k = 0; k < 8; k++) begin
+      peers[k] = peer_of(k / 2, 20 + k % 2);
+    end
+    foreach (peers[k]) begin
+      void'(push_desc(pkt(peers[k], 0, 0, 0, 65535, 131170)));
+      void'(push_desc(pkt(peers[k], 1, 0, 65535, 65535, 131170)));
+      void'(push_desc(pkt(peers[k], 2, 0, 131070, 100, 131170)));
+      for (int m = 1; m < 8; m++) begin
+        void'(push_desc(pkt(peers[k], 2 + m, m, 0, 64, 64)));
+      end
+    end
+    wait_sent();
+    foreach (peers[k]) begin
+      expect_cmp(peers[k], 0, 131170, 2'd0, 300, "coverage carry into the upper byte");
+      for (int m = 1; m < 8; m++) begin
+        expect_cmp(peers[k], m, 64, 2'd0, 300, "coverage carry, short messages");
+      end
+    end
+
+    // the old word of the slot holds 131,170 bytes, whose low 16 bits and 65,500 carry
+    foreach (peers[k]) begin
+      send_paced(peers[k], pkt(peers[k], 10, 8, 0, 65500, 65600), id);
+      void'(push_desc(pkt(peers[k], 11, 8, 65500, 100, 65600)));
+    end
+    wait_sent();
+    foreach (peers[k]) begin
+      expect_cmp(peers[k], 8, 65600, 2'd0, 300, "coverage carry, opening over an old word");
+    end
+    quiesce("coverage carry");
+    check_registers("coverage carry");
+  endtask
+
   // BACKPRESSURE
   task automatic test_backpressure();
     longint start;
@@ -3911,6 +4044,8 @@ module rsm_tb;
       "expire_race": test_expire_race();
       "peer_init":   test_peer_init();
       "window":      test_window();
+      "window_spacing": test_window_spacing();
+      "coverage_carry": test_coverage_carry();
       "backpressure": test_backpressure();
       "errors":      test_errors();
       "axi":         test_axi();
