@@ -510,17 +510,53 @@ Verification
 ------------
 
 The self-checking top-level testbench and its reference model are written from
-this page and the Interface page, and its runs are selected by plusarg:
-``+test=workload`` (twice, the second with ``+seed=2``), ``latency``,
-``resets``, ``loss``, ``expire_race``, ``peer_init``, ``window``,
-``backpressure``, ``errors``, ``axi`` and ``models``. The sustained workload
-measures ``desc_per_kcycle`` (at least 999) and gives the activity for power.
-The latency run measures ``ack_latency_cycles`` (at most 11) on ``u_slice0``
-and ``u_slice3``. The reset run takes each reset alone and both together,
-mid-traffic, at the minimum length, from a random start state and in each
-cycle of an AXI transfer, with an access in the first cycle after release. No
-run exists yet. Which run covers which hazard is listed in the Design review
-page.
+this page and the Interface page. It has twelve runs, selected by plusarg, and
+a run may hold several tests, with a core reset between them:
+
+=========================================== ==========================================================
+run                                         what it adds
+=========================================== ==========================================================
+``+test=workload``, again with ``+seed=2``  sustained random traffic over every peer and slice
+``latency``                                 ack latency on ``u_slice0`` and ``u_slice3``
+``resets``                                  each reset alone and both together, mid-traffic
+``loss,expire_rows``                        lost packets, timeouts and expiry, one stalled slot per row
+``expire_race``                             expire against the last packet, at offsets of -3 to +3
+``peer_init,init_base``                     peer init, and init bases in every position group and lap
+``window,window_spacing,coverage_carry``    window edges, base updates at issue spacings of 2 to 4,
+                                            coverage carries over 64 KiB
+``backpressure,retire_fairness``            stalled ports, re-reads and the retirement bound
+``errors,credit_caps``                      error counters, ``err_status`` and every credit cap
+``axi``                                     register file over AXI4-Lite
+``models,init_reread``                      the model counterexamples, peer init over a waiting re-read
+=========================================== ==========================================================
+
+The sustained workload measures ``desc_per_kcycle`` (at least 999) and gives
+the activity for power. The latency run measures ``ack_latency_cycles`` (at
+most 11). The reset run takes each reset at its minimum length, from a random
+start state and in each cycle of an AXI transfer, with an access in the first
+cycle after release. Which run covers which hazard is listed in the Design
+review page.
+
+The sign-off command's mutants left survivors at each level, and each got a
+directed test (``init_base``, ``expire_rows``, ``init_reread``,
+``window_spacing`` and ``coverage_carry``). Four survivors remain. For none
+could we find a case that the specification tells apart, and the reasoning
+below was not proved by a tool:
+
+=============== ====================================================== ==========================================================
+level           mutant                                                 why no test catches it
+=============== ====================================================== ==========================================================
+slice, ECO      reset value of ``u_ack.init_ahead_q`` changed          the counter is read only while ``init_window_q`` is set,
+                                                                       and is overwritten in the cycle that sets it
+slice, ECO      ack clock-gate enable held at 1                        the slice's ``ack_data`` changes only while ``ack_valid``
+                                                                       is low, which the top never captures and the Interface
+                                                                       does not specify
+top, ECO top    held retirement cancelled by an init of any peer of    the message stays complete and is granted again, so no
+                the slice                                              peer loses or reorders a message; the Interface bounds
+                                                                       the retirement wait only without peer inits
+ECO top         one coverage bank's MSN bit inverted on packet reads,  the words of two slots swap places consistently, and the
+                writes and re-reads                                    init writes cover all four words of a peer
+=============== ====================================================== ==========================================================
 
 ECO
 ---

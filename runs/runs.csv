@@ -14,3 +14,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 010,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean make signoff at 4aa7cb9; SIGNOFF PASS; IR 1.078%; flat func setup +28.9 hold +10.2 ps
 010,rsm_slice_eco,signoff,19.6,0,10.3,0,0,,53.28,29396,ECO stage on the run-010 slice; 329 cells added, 6 removed, 594 nets rerouted; SIGNOFF PASS
 010,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen top on the ECO slice views; SIGNOFF FAIL on frozen (start equals final) and its goals
+012,rsm_slice,signoff,21.8,0,10.3,0,0,4636.1,52.95,29073,run 010 layouts with the survivor tests at 6560360; mutants 100/90; SIGNOFF PASS
+012,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,run 010 layouts with the survivor tests; mutants 100/95; SIGNOFF PASS
+012,rsm_slice_eco,signoff,19.6,0,10.3,0,0,4684.4,53.28,29396,run 010 ECO layout with the survivor tests; mutants 100/90; SIGNOFF PASS
+012,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,mutants 96.7/95; SIGNOFF OPEN on the frozen tool row alone
