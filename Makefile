@@ -177,14 +177,49 @@ $(BUILD)/%.def $(BUILD)/%.eq.v: $(BUILD)/%.odb scripts/export_stage.tcl
 	  STAGE_DB=$(BUILD)/$*.odb STAGE_DEF=$(BUILD)/$*.def STAGE_NETLIST=$(BUILD)/$*.eq.v)
 
 # Placement check, held to every global placement
-.PHONY: check-place
-check-place: $(BUILD)/$(LEVEL)/$(DB_global_place).odb
-	$(call layout_script,$(LEVEL),scripts/check_placement.tcl,check_placement,STAGE_DB=$<)
+CHECK_PLACE_DB ?= $(BUILD)/$(LEVEL)/$(DB_global_place).odb
+CHECK_PLACE_LOG ?= check_placement
+.PHONY: check-place check-place-fails
+check-place: $(CHECK_PLACE_DB)
+	$(call layout_script,$(LEVEL),scripts/check_placement.tcl,$(CHECK_PLACE_LOG),STAGE_DB=$< $(if $(CHECK_SDC),SDC_FILE=$(CHECK_SDC)))
 
-.PHONY: check-floorplan
+# Bad inputs: a constraint on a port that does not exist, the ack outputs without their delays, a register
+# file moved onto a coverage bank and past the core, and a scan flop cut from its supply.
+PLACE_BAD = $(CHECK_DIR)/bad/place
+PLACE_BAD_LOGS = $(BUILD)/rsm_slice/logs
+check-place-fails: $(BUILD)/rsm_slice/$(DB_global_place).odb
+	$(call layout_script,rsm_slice,tests/cases/check_placement/bad_inputs.tcl,bad_inputs,\
+	  STAGE_DB=$< SDC_FILE=constraints/rsm_slice.func.sdc BAD_DIR=$(PLACE_BAD))
+	$(call expect_failure,check-place LEVEL=rsm_slice \
+	  CHECK_SDC=$(PLACE_BAD)/unmatched.sdc CHECK_PLACE_LOG=bad_unmatched,PLACEMENT CHECK FAILED,$(PLACE_BAD)/unmatched.out)
+	grep "FAIL constraints" $(PLACE_BAD_LOGS)/bad_unmatched.log
+	$(call expect_failure,check-place LEVEL=rsm_slice \
+	  CHECK_SDC=$(PLACE_BAD)/unconstrained.sdc CHECK_PLACE_LOG=bad_unconstrained,PLACEMENT CHECK FAILED,$(PLACE_BAD)/unconstrained.out)
+	grep -m 3 "FAIL unconstrained endpoint" $(PLACE_BAD_LOGS)/bad_unconstrained.log
+	$(call expect_failure,check-place LEVEL=rsm_slice \
+	  CHECK_PLACE_DB=$(PLACE_BAD)/macro.odb CHECK_PLACE_LOG=bad_macro,PLACEMENT CHECK FAILED,$(PLACE_BAD)/macro.out)
+	grep "FAIL macro .* overlaps\|FAIL macro .* outside the core" $(PLACE_BAD_LOGS)/bad_macro.log
+	$(call expect_failure,check-place LEVEL=rsm_slice \
+	  CHECK_PLACE_DB=$(PLACE_BAD)/supply.odb CHECK_PLACE_LOG=bad_supply,PLACEMENT CHECK FAILED,$(PLACE_BAD)/supply.out)
+	grep "FAIL supply pin" $(PLACE_BAD_LOGS)/bad_supply.log
+
 CHECK_STAGE ?= place
-check-floorplan: $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
-	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,check_floorplan,STAGE_DB=$<)
+CHECK_FLOORPLAN_DB ?= $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
+CHECK_FLOORPLAN_LOG ?= check_floorplan
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(CHECK_FLOORPLAN_DB)
+	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,$(CHECK_FLOORPLAN_LOG),STAGE_DB=$<)
+
+# Bad slice: the bitmap unmirrored, ack_valid moved to the east end, one flop cut out of its chain.
+FLOORPLAN_BAD = $(CHECK_DIR)/bad/floorplan
+check-floorplan-fails: $(BUILD)/rsm_slice/$(DB_place).odb
+	mkdir -p $(FLOORPLAN_BAD)
+	$(call layout_script,rsm_slice,tests/cases/check_floorplan/bad_slice.tcl,bad_slice,STAGE_DB=$< BAD_DB=$(FLOORPLAN_BAD)/slice.odb)
+	$(call expect_failure,check-floorplan LEVEL=rsm_slice \
+	  CHECK_FLOORPLAN_DB=$(FLOORPLAN_BAD)/slice.odb CHECK_FLOORPLAN_LOG=bad_floorplan,FLOORPLAN CHECK FAILED,$(FLOORPLAN_BAD)/slice.out)
+	grep "FAIL macros: bitmap" $(PLACE_BAD_LOGS)/bad_floorplan.log
+	grep "FAIL pins: ack_data starts west" $(PLACE_BAD_LOGS)/bad_floorplan.log
+	grep "FAIL chains: chain" $(PLACE_BAD_LOGS)/bad_floorplan.log
 
 # EQUIVALENCE
 # The last placed netlist against the RTL, in functional mode.
@@ -499,6 +534,17 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 	sed -i -f tests/cases/check_eco_top/move_cell.sed $(CHECK_DIR)/bad/rsm_top/final.def
 	! cmp -s $(BUILD)/rsm_top/final.def $(CHECK_DIR)/bad/rsm_top/final.def
 	$(call expect_failure,check-eco-top ECO_TOP_FROZEN=$(CHECK_DIR)/bad/rsm_top,ECO TOP CHANGED,$(CHECK_DIR)/bad/eco_top.out)
+
+# Every own check on its bad inputs, each of which must fail it
+OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
+  check-targets-fails check-budgets-fails check-eco-top-fails
+
+.PHONY: check-fails
+check-fails:
+	failed=""; \
+	for target in $(OWN_CHECK_FAILS); do $(MAKE) --no-print-directory $$target || failed="$$failed, $$target"; done; \
+	if [ -n "$$failed" ]; then echo "bad cases not caught: $${failed#, }" >&2; exit 1; fi; \
+	echo "BAD CASES CAUGHT: $(words $(OWN_CHECK_FAILS)) checks"
 
 .PHONY: eco-checks
 eco-checks:
