@@ -301,5 +301,6 @@ What rests on estimates or was not run
   sign-off command on each level with the slice's views.
 * The antenna check has nothing to judge, because the kit has no antenna
   rules.
-* The slice's budgets hold on the routed top of run 010. Another top layout
-  needs ``make check-budgets`` before the views are reused.
+* The slice's budgets hold on the routed top of run 010 and on its rebuild in
+  run 013, which gave the same least margin (5.7 ps). Another top layout needs
+  ``make check-budgets`` before the views are reused.
