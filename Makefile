@@ -629,9 +629,10 @@ flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 # or a lane that does not end, fails the target.
 CI_LANES = slice top layout
 CI_STEPS_slice = signoff-checks-rsm_slice
-CI_STEPS_top = signoff-checks-rsm_top early-rsm_top early-rsm_top_eco early-rsm_slice_eco
+CI_STEPS_top = signoff-checks-rsm_top
 CI_STEPS_layout = 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
-  'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early-rsm_slice 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch'
+  'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early-rsm_slice 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch' \
+  early-rsm_top early-rsm_top_eco early-rsm_slice_eco
 CI_LOGS = $(BUILD)/ci
 
 # $(call ci_lane,LANE)
