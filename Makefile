@@ -509,7 +509,29 @@ check-budgets-fails:
 	! cmp -s constraints/rsm_slice.func.sdc $(CHECK_DIR)/bad/rsm_slice.func.sdc
 	$(call expect_failure,check-budgets BUDGET_SDC=$(CHECK_DIR)/bad/rsm_slice.func.sdc BUDGET_OUT=$(CHECK_DIR)/bad/budgets.rpt,BUDGETS FAILED,$(CHECK_DIR)/bad/budgets.out)
 
-SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-checks views
+# Corner order of the timing views: each view is written in a session of its own, and a view written with
+# several corners loaded would carry the slow clock-to-output into the fast view, hiding hold misses above it.
+# $(call view_libs,LEVEL,FOLDER)
+view_libs = $(foreach corner,fast typical slow,--view $(corner)=$(2)/$(1).$(corner).lib)
+VIEW_CHECKS = rsm_slice:$(BUILD)/rsm_slice rsm_top:$(BUILD)/rsm_top rsm_slice:$(BUILD)/rsm_slice_eco rsm_top:$(BUILD)/rsm_top_eco
+VIEWS_CHECK_OUT ?= $(CHECK_DIR)/views.rpt
+
+.PHONY: check-views check-views-fails
+check-views: $(foreach check,$(VIEW_CHECKS),$(foreach corner,fast typical slow,$(word 2,$(subst :, ,$(check)))/$(word 1,$(subst :, ,$(check))).$(corner).lib))
+	mkdir -p $(CHECK_DIR)
+	status=0; : > $(VIEWS_CHECK_OUT); \
+	$(foreach check,$(VIEW_CHECKS),python3 scripts/check_views.py --level $(notdir $(word 2,$(subst :, ,$(check)))) \
+	  $(call view_libs,$(word 1,$(subst :, ,$(check))),$(word 2,$(subst :, ,$(check)))) >> $(VIEWS_CHECK_OUT) || status=1;) \
+	cat $(VIEWS_CHECK_OUT); exit $$status
+
+# The bad case is the fault itself: the slice's slow view given as its fast one.
+check-views-fails: $(BUILD)/rsm_slice/rsm_slice.slow.lib $(BUILD)/rsm_slice/rsm_slice.typical.lib
+	mkdir -p $(CHECK_DIR)/bad/views
+	cp $(BUILD)/rsm_slice/rsm_slice.slow.lib $(CHECK_DIR)/bad/views/rsm_slice.fast.lib
+	cp $(BUILD)/rsm_slice/rsm_slice.typical.lib $(BUILD)/rsm_slice/rsm_slice.slow.lib $(CHECK_DIR)/bad/views/
+	$(call expect_failure,check-views VIEW_CHECKS=rsm_slice:$(CHECK_DIR)/bad/views VIEWS_CHECK_OUT=$(CHECK_DIR)/bad/views.rpt,VIEWS FAILED,$(CHECK_DIR)/bad/views.out)
+
+SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-checks views check-views
 
 # The ECO levels' own checks: scan shift and four-state outputs on their netlists, flat timing across both
 # ECO levels, and the patched bench in both simulators.
@@ -537,7 +559,7 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 
 # Every own check on its bad inputs, each of which must fail it
 OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
-  check-targets-fails check-budgets-fails check-eco-top-fails
+  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails
 
 .PHONY: check-fails
 check-fails:
