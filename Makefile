@@ -535,8 +535,8 @@ SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-ch
 
 # The ECO levels' own checks: scan shift and four-state outputs on their netlists, flat timing across both
 # ECO levels, and the patched bench in both simulators.
-# The ECO top keeps the frozen top's layout. Its DEF, netlist and SPEF must equal the frozen top's, since the
-# sign-off command's frozen check refuses a layout equal to its start.
+# The ECO top keeps the frozen top's layout. Its DEF, netlist and SPEF must equal the frozen top's final ones; the
+# sign-off command's frozen check compares it with the frozen top's routed database, before fill.
 ECO_TOP_FILES = final.def rsm_top.v rsm_top.spef
 ECO_TOP_FROZEN ?= $(BUILD)/rsm_top
 
@@ -637,7 +637,8 @@ $(eval $(call view_rules,rsm_top,$(BUILD)/rsm_top_eco,constraints/rsm_top.func.s
 
 .PHONY: eco eco-top flat-timing-eco
 eco: $(BUILD)/rsm_slice_eco/final.odb $(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib
-eco-top: $(BUILD)/rsm_top_eco/final.odb
+# The frozen top's routed database, as DEF, is the start of the ECO top's frozen check.
+eco-top: $(BUILD)/rsm_top_eco/final.odb $(BUILD)/rsm_top/$(DB_route).def
 
 flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)

@@ -17,11 +17,15 @@ gds = "build/rsm_slice_eco/rsm_slice.gds"
 lib = { slow = "build/rsm_slice_eco/rsm_slice.slow.lib", typical = "build/rsm_slice_eco/rsm_slice.typical.lib", fast = "build/rsm_slice_eco/rsm_slice.fast.lib" }
 report = "build/signoff/rsm_slice_eco/report.json"
 
-# The top's own layout is the frozen one, cell for cell and wire for wire.
+# The top's own layout is the frozen one, cell for cell and wire for wire. The start is the frozen top's routed
+# database, written as DEF since the command's reader takes DEF and not the router's database. The frozen top's
+# final layout is that database with the rows filled; the ECO top takes it unchanged, so the fill cells are the
+# only difference, and they are listed.
 [frozen]
-start = "build/rsm_top/final.def"
+start = "build/rsm_top/8_route.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were"
+except = ["FILLER_*"]
+reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were; the fill cells are the frozen top's finish stage, which runs after the routed database is written"
 
 # ECO TARGETS
 # The top's own layout does not change: make check-eco-top holds its DEF, netlist and SPEF equal to the frozen
