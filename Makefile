@@ -559,7 +559,7 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 
 # Every own check on its bad inputs, each of which must fail it
 OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
-  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails
+  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails
 
 .PHONY: check-fails
 check-fails:
