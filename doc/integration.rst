@@ -267,7 +267,13 @@ as one hard macro, so it has its own LEF and Liberty views, written on the
 slice views of its own build. ASAP7 has one set of extraction rules, so each
 level has one SPEF. Each Liberty view is written in a session of its own
 corner, from constraints without the ports' driving cell, because that cell
-would be counted into every arc.
+would be counted into every arc. With several corners loaded in one session,
+the fast view would take the slow corner's clock-to-output and hide hold
+misses at the level above; ``make check-views`` holds the least delay of every
+arc in the order fast < typical < slow at all four levels (in run 014 the
+highest fast/slow ratio was 0.654, and the slice's ``cfg_rdata[29]`` had a
+least clock-to-output of 176 ps at FF against 295 ps at SS). It compares one
+point of each arc, not every table entry.
 
 The length-check ECO
 --------------------
@@ -301,6 +307,10 @@ What rests on estimates or was not run
   sign-off command on each level with the slice's views.
 * The antenna check has nothing to judge, because the kit has no antenna
   rules.
-* The slice's budgets hold on the routed top of run 010 and on its rebuild in
-  run 013, which gave the same least margin (5.7 ps). Another top layout needs
-  ``make check-budgets`` before the views are reused.
+* The slice's budgets hold on the routed top of run 010 and on its rebuilds
+  in runs 013 and 014, which gave the same least margin (5.7 ps). Another top
+  layout needs ``make check-budgets`` before the views are reused.
+* The ECO stage's fallback for a router stop on a pin without access has run
+  only when forced (``make eco-retry-probe``, run 014's record). It routed
+  clean and met timing, but rerouted 2,504 nets, over the ECO's own target of
+  700; a later ECO that needs it should expect that.

@@ -22,3 +22,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 013,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean rebuild; SIGNOFF PASS; --release PASS
 013,rsm_slice_eco,signoff,19.6,0,10.3,0,0,4684.4,53.28,29396,ECO rebuilt on the clean slice; SIGNOFF PASS; --release PASS
 013,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,SIGNOFF OPEN on the frozen tool row alone; --release FAIL on that row
+014,rsm_slice,signoff,21.8,0,10.3,0,0,4636.1,52.95,29073,clean make signoff at 3438067 from an empty build folder; SIGNOFF PASS; --release PASS
+014,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean rebuild; SIGNOFF PASS; --release PASS
+014,rsm_slice_eco,signoff,19.6,0,10.3,0,0,4684.4,53.28,29396,ECO rebuilt on the clean slice; SIGNOFF PASS; --release PASS
+014,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen check from the frozen top's routed database; SIGNOFF PASS; --release PASS
