@@ -188,6 +188,16 @@ So an ECO that needed the fallback would route clean and meet timing, but miss
 its own reroute target. ``make eco-retry-probe-fails`` runs the unforced copy,
 in which the fallback does not run, and the probe fails as it must.
 
+Bad cases and probe on run 014's build
+--------------------------------------
+
+After the release runs, at commit ``d747415`` (whose changes since
+``3438067`` touch no layout input), ``make check-fails THREADS=8`` ran on run
+014's build: each of the nine bad-case targets failed its check as it must
+("BAD CASES CAUGHT: 9 checks", 104 s). ``make eco-retry-probe THREADS=4`` on
+the same build passed with the figures above (setup +27.0 ps, hold +7.4 ps,
+0 violations).
+
 Not run
 -------
 
