@@ -362,6 +362,7 @@ initialisation, since those words carry tags that match no MSN. The one
 exception is the tag alias of the Design review page, row M4: after 8,192
 expiries in a row without a packet in one slot, the old word's tag equals the
 new MSN, so the opening packet is compared with the old length.
+The second ECO build closes that exception (section Coverage tag clear).
 
 The word read is always the one left by every earlier packet of the slice. A
 slice starts a descriptor at most every other cycle, and an earlier packet's
@@ -403,6 +404,65 @@ and loses a drop still in the pipeline. A packet of a message that has expired
 but not retired is checked like any other, and the message still retires
 expired.
 
+Coverage tag clear (second ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second ECO build of the slice (``rsm_slice_eco2``, and ``rsm_top_eco2``
+with it) adds one write to the retirement of an expired message, on top of the
+length check. The earlier builds do not have it.
+
+Without it a coverage word keeps its tag until a packet of its slot writes it
+again. A message that expires without a packet writes nothing, so after 8,192
+such expiries in a row in one slot the MSN 65,536 later matches the old tag,
+and that message completes on bytes that it never received (Design review
+page, rows M4 and E4).
+
+Every retirement of an expired message (status 1) now clears the coverage
+word of its slot ``s`` before it commits:
+
+* The write puts the tag ``{13'b0, ~s}`` in the word, the tag that a peer init
+  and the reset initialisation write. No MSN of slot ``s`` matches it. The
+  other fields of the word are not defined after the clear, and are never read
+  while the tag matches no MSN.
+* It waits for a cycle in which the word's bank is idle, which is a cycle in
+  which no descriptor reads or writes the bank and no peer init or reset
+  initialisation writes it. The clear then has the priority of a retirement
+  re-read. Once it has waited one cycle, the issue stage leaves a bubble, so it
+  waits at most 5 cycles. A peer init of another peer of the slice that starts
+  its writes meanwhile adds up to 4 cycles.
+* The message commits in the cycle after the write: its completion and its
+  credit are queued and the head moves past it. An expired message therefore
+  retires at least two cycles later than in the earlier builds.
+* A completed message writes nothing, since its own packets wrote its tag.
+
+The re-read and the clear of one bank share one retirement slot, in the order
+in which the messages were granted. A re-read on one bank and a clear on the
+other may go in the same cycle, and their commits then follow slot order
+(bank 0 first), one a cycle.
+
+The clear meets other requests as follows:
+
+* **Next message of the slot.** MSN ``m + 8`` is in the message window only
+  once the head has passed ``m``, and the head passes ``m`` only after the
+  clear. A packet of ``m + 8`` judged earlier is ahead of the window
+  (NACK_ERR) and reads no word. Its opening packet, and a packet of a later
+  MSN that opens ``m + 8`` by the gap rule, therefore read the cleared word or
+  one written since by a packet of ``m + 8``. A clear never lands after
+  ``m + 8`` has written its word, so it never wipes it.
+* **Late packet of the expired message.** A packet of ``m`` judged before the
+  head moved is counted as usual and may write the word with tag ``m`` after
+  the clear. The next 8,191 MSNs of the slot differ from ``m``, and the next
+  expired retirement of the slot clears the word again, so no alias follows.
+* **Peer init of the same peer.** It cancels a retirement that has not
+  committed, with or without its clear written. The message is dropped without
+  completion or credit, as any message still in the window, and the init
+  writes every word of the peer.
+* **Peer init of another peer, and the reset initialisation.** The clear waits
+  for their writes to end. A core reset drops a clear that has not been
+  written; the reset initialisation writes every word.
+* **Retirement re-read.** As above: one slot per bank, no two accesses to one
+  bank in one cycle.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -433,6 +493,19 @@ Where requests meet
      - the bit stays set
    * - an expire whose slot differs from ``msn[2:0]``
      - ignored
+   * - tag clear of an expired message (second ECO) and a packet of the
+       slot's next message
+     - the clear is written before the head passes the expired MSN, so the
+       packet reads the cleared word, or one written since by its own message
+       (section Coverage tag clear)
+   * - tag clear and a late packet of the expired message
+     - either order; a later write leaves the expired MSN's tag, which no
+       message of the next 8,191 laps matches
+   * - tag clear and a peer init of the same peer
+     - the init cancels the retirement; no completion and no credit
+   * - tag clear and a re-read, a peer init of another peer or the reset
+       initialisation on one bank
+     - the clear waits for the other access; a core reset drops it
    * - AXI read of a counter and its update in one cycle
      - the read returns the value before or after the update (order free)
    * - AXI write and read pending together
