@@ -110,13 +110,16 @@ def run_check(args, work, frozen, patched, round_index):
         return status, json.load(handle)
 
 
-# A register's next state is named REGISTER:data, and a macro's input pin INSTANCE.PIN.
+# A register's next state is named REGISTER:data, a clock gate's enable GATE:input, and a macro's input
+# pin INSTANCE.PIN.
 def point_pin(point):
     if ":" in point:
         instance, _, pin = point.rpartition(":")
-        if pin != "data":
-            raise SystemExit(f"point {point} is not a register's data")
-        return instance, "D"
+        if pin == "data":
+            return instance, "D"
+        if pin == "input":
+            return instance, "ENA"
+        raise SystemExit(f"point {point} is not a register's data or a clock gate's enable")
     instance, _, pin = point.rpartition(".")
     if not instance:
         raise SystemExit(f"point {point} is not an instance pin")
