@@ -408,8 +408,8 @@ Coverage tag clear (second ECO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second ECO build of the slice (``rsm_slice_eco2``, and ``rsm_top_eco2``
-with it) adds one write to the retirement of an expired message, on top of the
-length check. The earlier builds do not have it.
+with it) adds one write to every retirement of an expired message, on top of
+the length check. The earlier builds do not have it.
 
 Without it a coverage word keeps its tag until a packet of its slot writes it
 again. A message that expires without a packet writes nothing, so after 8,192
@@ -417,51 +417,68 @@ such expiries in a row in one slot the MSN 65,536 later matches the old tag,
 and that message completes on bytes that it never received (Design review
 page, rows M4 and E4).
 
-Every retirement of an expired message (status 1) now clears the coverage
-word of its slot ``s`` before it commits:
+Every retirement of an expired message (status 1) of slot ``s`` now clears the
+slot's coverage word:
 
-* The write puts the tag ``{13'b0, ~s}`` in the word, the tag that a peer init
-  and the reset initialisation write. No MSN of slot ``s`` matches it. The
-  other fields of the word are not defined after the clear, and are never read
-  while the tag matches no MSN.
-* It waits for a cycle in which the word's bank is idle, which is a cycle in
-  which no descriptor reads or writes the bank and no peer init or reset
-  initialisation writes it. The clear then has the priority of a retirement
-  re-read. Once it has waited one cycle, the issue stage leaves a bubble, so it
-  waits at most 5 cycles. A peer init of another peer of the slice that starts
-  its writes meanwhile adds up to 4 cycles.
-* The message commits in the cycle after the write: its completion and its
-  credit are queued and the head moves past it. An expired message therefore
-  retires at least two cycles later than in the earlier builds.
+* The retirement itself is unchanged. Its completion, its credit and the head
+  advance come in the same cycles as in the earlier builds.
+* The retirement queues a write of the tag ``{13'b0, ~s}`` to the word, the tag
+  that a peer init and the reset initialisation write. No MSN of slot ``s``
+  matches it. The other fields of the word are not defined after the clear,
+  and are never read while the tag matches no MSN.
+* A queued clear is written in a cycle in which its bank is idle: no
+  descriptor reads or writes the bank, no retirement re-read uses it, and no
+  peer init or reset initialisation writes it. Each bank keeps its clears in
+  order.
+* From the cycle in which the retirement commits until every queued clear of
+  the slice is written, the slice issues no descriptor. Descriptors wait in
+  the slice queue and then in the top, as for any other hold.
 * A completed message writes nothing, since its own packets wrote its tag.
 
-The re-read and the clear of one bank share one retirement slot, in the order
-in which the messages were granted. A re-read on one bank and a clear on the
-other may go in the same cycle, and their commits then follow slot order
-(bank 0 first), one a cycle.
+A descriptor judged in the commit cycle itself is judged against the old
+head. An expired retirement with no other clear queued holds issue for at most
+5 cycles, and for at most 7 when a peer init issued in the cycle before it.
+Seen at the ports, each cycle of hold delays the packet acks of the slice's
+waiting descriptors by one cycle. Expired retirements that follow each other hold issue until the last
+queued clear is written, each clear taking the bank's next idle cycle after a
+waiting re-read. These bounds come from working the cases through the RTL,
+not from a model run. Each bank queues up to 8 clears, and the hold keeps the
+queue from filling (at most 7, which the RTL asserts).
+
+While clears hold issue, the slice starts no descriptor, so a burst of
+expiries lowers the slice's descriptor rate, and once its queue and credits
+are used the top stops taking descriptors for it. The ack latency of 9 cycles
+holds only while no clear is queued or committing in the slice. Neither
+figure of section Throughput and latency is given for a burst of expiries.
+
+A clear writes the whole word. Its tag is ``{13'b0, ~s}``, and its other
+fields carry whatever the modify stage last computed from that bank, which are
+never read while the tag matches no MSN. In a four-state simulation, a clear
+that is the bank's first access after the reset initialisation writes unknown
+values there, and the next message of that slot can then read them as
+unknown covered bytes. The hardware is not affected.
 
 The clear meets other requests as follows:
 
-* **Next message of the slot.** MSN ``m + 8`` is in the message window only
-  once the head has passed ``m``, and the head passes ``m`` only after the
-  clear. A packet of ``m + 8`` judged earlier is ahead of the window
-  (NACK_ERR) and reads no word. Its opening packet, and a packet of a later
-  MSN that opens ``m + 8`` by the gap rule, therefore read the cleared word or
-  one written since by a packet of ``m + 8``. A clear never lands after
-  ``m + 8`` has written its word, so it never wipes it.
-* **Late packet of the expired message.** A packet of ``m`` judged before the
-  head moved is counted as usual and may write the word with tag ``m`` after
-  the clear. The next 8,191 MSNs of the slot differ from ``m``, and the next
-  expired retirement of the slot clears the word again, so no alias follows.
-* **Peer init of the same peer.** It cancels a retirement that has not
-  committed, with or without its clear written. The message is dropped without
-  completion or credit, as any message still in the window, and the init
-  writes every word of the peer.
-* **Peer init of another peer, and the reset initialisation.** The clear waits
-  for their writes to end. A core reset drops a clear that has not been
-  written; the reset initialisation writes every word.
-* **Retirement re-read.** As above: one slot per bank, no two accesses to one
-  bank in one cycle.
+* **Next message of the slot.** MSN ``m + 8`` enters the message window when
+  the head passes ``m``, at the retirement's commit. A packet of ``m + 8``
+  judged before that is ahead of the window (NACK_ERR) and reads no word. A
+  packet judged later was issued after the clear was written. Its opening
+  packet, and a packet of a later MSN that opens ``m + 8`` by the gap rule,
+  therefore find the cleared word or one written since by a packet of
+  ``m + 8``, and a clear never lands after ``m + 8`` has written its word.
+* **Packet of the expired message.** A packet of ``m`` judged before the
+  retirement reads and writes the word before the clear is written, and is
+  length-checked as any other. One judged after it is late (DUP) and reads no
+  word.
+* **Peer init.** While clears are queued no command issues, so an init meets
+  a clear only when it issued first. The clear then waits for the init's
+  writes and puts a non-matching tag over the init's. Which messages still
+  retire ahead of an init is unchanged (section Peer initialisation).
+* **Reset.** A core reset empties the queues, and the reset initialisation
+  writes every word.
+* **Retirement re-read.** A re-read goes first, and the clear takes the next
+  idle cycle of the bank. The re-read's wait is unchanged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -495,17 +512,15 @@ Where requests meet
      - ignored
    * - tag clear of an expired message (second ECO) and a packet of the
        slot's next message
-     - the clear is written before the head passes the expired MSN, so the
-       packet reads the cleared word, or one written since by its own message
-       (section Coverage tag clear)
-   * - tag clear and a late packet of the expired message
-     - either order; a later write leaves the expired MSN's tag, which no
-       message of the next 8,191 laps matches
-   * - tag clear and a peer init of the same peer
-     - the init cancels the retirement; no completion and no credit
-   * - tag clear and a re-read, a peer init of another peer or the reset
-       initialisation on one bank
-     - the clear waits for the other access; a core reset drops it
+     - no descriptor issues until the clear is written, so the packet finds
+       the cleared word, or one written since by its own message (section
+       Coverage tag clear)
+   * - tag clear and a packet of the expired message
+     - a packet judged before the retirement reads and writes the word first;
+       one judged after it is late
+   * - tag clear and a re-read, a peer init or the reset initialisation on one
+       bank
+     - the clear waits for the other access; a core reset empties the queues
    * - AXI read of a counter and its update in one cycle
      - the read returns the value before or after the update (order free)
    * - AXI write and read pending together
@@ -525,7 +540,9 @@ The block accepts one descriptor per cycle when peers are spread over the four
 slices. A slice starts one descriptor every other cycle. The packet ack of a
 descriptor accepted with its slice queue empty and no other ack competing is
 on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
-11), provided the block holds an engine credit.
+11), provided the block holds an engine credit. A retirement re-read that
+waits, and in the second ECO build a tag clear, can hold issue and delay it
+(section Coverage tag clear).
 
 Credits
 ~~~~~~~

@@ -498,10 +498,12 @@ Interface page now carries their fixes:
   connection with the same MSN. The top now drops the peer's expires between
   steering its init and its INIT_DONE.
 
-A fourth finding stays open with low severity. A coverage word whose slot
-expires without a packet 8,192 times in a row keeps its tag, so the MSN 65,536
-later could match it and complete on bytes it never received. At the shortest
-timeout that takes about 8.4 million cycles.
+A fourth finding was first rated low and left open. A coverage word whose
+slot expires without a packet 8,192 times in a row keeps its tag, so the MSN
+65,536 later matches it and completes on bytes it never received, which is
+silent data corruption at the host. At the shortest timeout that takes about
+8.4 million cycles. The frozen and length-check builds keep it. The second ECO
+closes it (section ECO).
 
 The pipeline model found no fault in the planned pipeline. It shows that a
 retirement re-read waits at most 5 cycles with the issue bubble.
@@ -580,6 +582,39 @@ stage copies only the cones whose function changed into the routed database,
 places the new cells in the free sites beside them without moving any other
 cell, and reroutes only the nets whose pins changed. Its figures are in the
 run record of the ECO.
+
+Second ECO: coverage tag clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second functional ECO on the length-check slice closes the tag alias. Every
+retirement of an expired message queues a write of a non-matching tag to its
+slot's coverage word, and the slice issues no descriptor until the queued
+clears are written (Interface page, section Coverage tag clear). Holding issue
+settles every race of the clear by order alone: a packet of the slot's next
+message is judged only after the head has passed the expired MSN, and is
+issued only after the clear. The retirement itself keeps its timing, so the
+retirement logic and its arbiter do not change.
+
+Each coverage bank gets a queue of eight clears (8-bit word addresses) with
+its pointers and count, 148 registers in all, which become scan flops on the
+nearest chains as in the first ECO, on ten clock leaves of their own. A clear
+takes an idle bank cycle after any waiting re-read. Only the select of the tag
+field changes for it, so the coverage adder's paths keep their logic. The
+issue hold adds one term to the issue stage. The bitmap is still read on the unheld issue, so its
+enable and the duplicate logic behind it keep their cones, and a held
+descriptor simply reads its word again when it issues.
+
+The cost is issue cycles, whose bounds the Interface page gives. A burst of
+expiries holds issue until its last clear is written, and the latency of 9
+cycles holds only while no clear is queued or committing. A retirement
+re-read could already hold issue in the frozen design. A clear writes the
+word's other fields with whatever the modify stage last computed, which is
+harmless in the hardware but can put unknown values into a four-state
+simulation.
+
+The ECO is built by the same stage as the first one, started from the
+length-check slice's routed database. Every cell that it adds is named behind
+``eco2_``. Its figures are in its run record.
 
 Size
 ----
