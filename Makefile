@@ -6,9 +6,11 @@ SHELL = /bin/bash
 BUILD ?= build
 LEVEL ?= rsm_slice
 LEVELS = rsm_slice rsm_top
-SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco
+SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
@@ -47,7 +49,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
 # $(call synth_rules,LEVEL)
 define synth_rules
-$(BUILD)/$(1)/synth.sum: $(if $(SDC_$(1)),$(ECO_DIR)/patched) FORCE
+$(BUILD)/$(1)/synth.sum: $(PATCHED_$(1)) FORCE
 	$$(call stamp,$(RTL_$(1)) $(or $(SDC_$(1)),constraints/$(1).func.sdc) $(SYNTH_SCRIPT) tools/flow.mk,$$(TOOL_VERSIONS) $(CELL_LIBS) $(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
@@ -142,6 +144,10 @@ HANDOFF_rsm_slice_eco = $(addprefix $(BUILD)/rsm_slice_eco/,$(call VIEW_FILES,rs
   $(ECO_SRC)/constraints/rsm_slice.func.sdc $(ECO_SRC)/constraints/rsm_slice.shift.sdc
 HANDOFF_rsm_top_eco = $(addprefix $(BUILD)/rsm_top_eco/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
   flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
+HANDOFF_rsm_slice_eco2 = $(addprefix $(BUILD)/rsm_slice_eco2/,$(call VIEW_FILES,rsm_slice) final.odb final.def eco.rpt) \
+  $(ECO2_SRC)/constraints/rsm_slice.func.sdc $(ECO2_SRC)/constraints/rsm_slice.shift.sdc
+HANDOFF_rsm_top_eco2 = $(addprefix $(BUILD)/rsm_top_eco2/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
+  flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
 
 VIEW_LEVELS ?= $(SIGNED_LEVELS)
 
@@ -160,6 +166,10 @@ $(BUILD)/rsm_top/flat_timing_func.rpt $(BUILD)/rsm_top/flat_timing_shift.rpt $(B
 $(BUILD)/rsm_top_eco/flat_timing_func.rpt $(BUILD)/rsm_top_eco/flat_timing_shift.rpt $(BUILD)/rsm_top_eco/flat_timing_func_paths.rpt \
   $(BUILD)/rsm_top_eco/flat_timing_shift_paths.rpt &:
 	$(MAKE) --no-print-directory flat-timing-eco
+
+$(BUILD)/rsm_top_eco2/flat_timing_func.rpt $(BUILD)/rsm_top_eco2/flat_timing_shift.rpt $(BUILD)/rsm_top_eco2/flat_timing_func_paths.rpt \
+  $(BUILD)/rsm_top_eco2/flat_timing_shift_paths.rpt &:
+	$(MAKE) --no-print-directory flat-timing-eco2
 
 $(BUILD)/rsm_top/budgets.rpt:
 	$(MAKE) --no-print-directory check-budgets
@@ -238,13 +248,18 @@ BENCH_INC := $(call json,$(DESIGN_rsm_top),['bench']['inc'])
 MACRO_MODELS = $(wildcard macros/*.sv)
 PERIOD_NS = 0.96
 
-# ECO=1 runs the bench of the patched copy.
+# ECO=1 runs the bench of the length-check copy, ECO=2 that of the second ECO's copy.
 ECO ?= 0
 ifeq ($(ECO),1)
 SIM_DIR = $(BUILD)/sim_eco
 SIM_DESIGN = $(BUILD)/eco/design.json
 SIM_PREFIX = $(BUILD)/eco/src/
 SIM_PATCHED = $(BUILD)/eco/patched
+else ifeq ($(ECO),2)
+SIM_DIR = $(BUILD)/sim_eco2
+SIM_DESIGN = $(BUILD)/eco2/design.json
+SIM_PREFIX = $(BUILD)/eco2/src/
+SIM_PATCHED = $(BUILD)/eco2/patched
 else
 SIM_DIR = $(BUILD)/sim
 SIM_DESIGN = $(DESIGN_rsm_top)
@@ -270,10 +285,16 @@ SIM_SOURCES = $(addprefix $(SIM_PREFIX),$(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t
 $(SIM_DIR)/sources.sum: $(SIM_PATCHED) FORCE
 	$(call stamp,$(SIM_SOURCES),$(shell verilator --version))
 
-$(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
+# The generated C++ is split into small files and functions, so that its compile uses every thread.
+# $(call verilate,FILE_LIST,FOLDER)
+define verilate
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	  --Mdir $(SIM_DIR)/verilator \
-	  -o bench -f $< > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
+	  --output-split 4000 --output-split-cfuncs 4000 --Mdir $(2)/verilator \
+	  -o bench -f $(1) > $(2)/verilator.log 2>&1 || { tail -30 $(2)/verilator.log; exit 1; }
+endef
+
+$(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f $(SIM_DIR)/sources.sum
+	$(call verilate,$<,$(SIM_DIR))
 
 # A run passes when the simulator exits 0, its last line (the simulator's closing report and its own messages
 # aside) is BENCH PASS and it printed no BENCH FAIL.
@@ -314,17 +335,20 @@ SIGNOFF = signoff run -j $(THREADS)
 # The early run of a placed level reads its stitched global placement; a level that is not placed yet, its netlist.
 # The ECO slice is judged on its resynthesised netlist, and the ECO top on the frozen top's netlist with the
 # patched design files.
-EARLY_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco
+EARLY_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2
 EARLY_rsm_slice ?= $(BUILD)/rsm_slice/$(DB_scan_stitch).def
 EARLY_rsm_top ?= $(BUILD)/rsm_top/synth.v
 EARLY_rsm_slice_eco ?= $(BUILD)/rsm_slice_eco/synth.v
 EARLY_rsm_top_eco ?= $(BUILD)/rsm_top/synth.v
+EARLY_rsm_slice_eco2 ?= $(BUILD)/rsm_slice_eco2/synth.v
+EARLY_rsm_top_eco2 ?= $(BUILD)/rsm_top/synth.v
 
 .PHONY: early $(addprefix early-,$(EARLY_LEVELS))
 early: $(addprefix early-,$(EARLY_LEVELS))
 
 $(foreach level,$(EARLY_LEVELS),$(eval early-$(level): $$(EARLY_$(level))))
 early-rsm_slice_eco early-rsm_top_eco: $(ECO_DIR)/patched
+early-rsm_slice_eco2 early-rsm_top_eco2: $(ECO2_DIR)/patched
 $(addprefix early-,$(EARLY_LEVELS)):
 	$(SIGNOFF) signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/$(@:early-%=%).early
 
@@ -340,6 +364,11 @@ signoff-checks: $(addprefix signoff-checks-,$(LEVELS))
 $(addprefix signoff-checks-,$(LEVELS)):
 	$(SIGNOFF) signoff/$(@:signoff-checks-%=%).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$(@:signoff-checks-%=%).ci
 
+# The second ECO's bench, whose short tests cover the tag clear's meetings
+.PHONY: bench-rsm_slice_eco2
+bench-rsm_slice_eco2: $(ECO2_DIR)/patched
+	$(SIGNOFF) signoff/rsm_slice_eco2.toml --only bench --out $(BUILD)/signoff/rsm_slice_eco2.ci
+
 # Flat timing of the top with both levels' netlists and parasitics, in each mode
 .PHONY: flat-timing
 flat-timing: $(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_slice/$(DB_finish).odb
@@ -353,21 +382,61 @@ SIGNOFF_FLAGS ?=
 $(addprefix whole-,$(SIGNED_LEVELS)):
 	$(SIGNOFF) signoff/$(@:whole-%=%).toml $(SIGNOFF_FLAGS)
 
-# Every level from the sources to GDS, then the sign-off command and the own checks. A failing step does not
+# Every level from the sources to GDS, then the sign-off command and the own checks, in lanes side by side:
+# the sign-off runs one level at a time, each once its layout is built; the layouts and then the own checks
+# that read them; and the simulations, which read only the sources, in four lanes of their own. The faster
+# simulator's compile of the bench runs mostly on one core, because the bench's test sequence becomes one
+# function of about 500,000 lines, so the four benches are compiled side by side. A failing step does not
 # stop the others, and any failure fails the target.
-SIGNOFF_STEPS = whole-rsm_slice whole-rsm_top eco eco-top whole-rsm_slice_eco whole-rsm_top_eco \
-  'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
+LANES = $(BUILD)/lanes
+BUILD_STEPS = rsm_top:top-layout rsm_slice_eco:eco rsm_top_eco:eco-top rsm_slice_eco2:eco2 rsm_top_eco2:eco2-top
+CHECK_STEPS = 'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=finish' 'equivalence LEVEL=rsm_top EQ_STAGE=finish' \
-  flat-timing sim
+  flat-timing check-scan-shift check-xprop check-targets check-budgets eco-checks eco2-checks views check-views
+SIM_LANES = sims1 sims2 sims3 sims4
+SIM_STEPS_sims1 = sim
+SIM_STEPS_sims2 = 'sim ECO=1'
+SIM_STEPS_sims3 = 'sim ECO=2' tag-alias
+SIM_STEPS_sims4 = tag-alias-fails
+SIM_THREADS = 2
+
+# $(call lane_step,LANE,MAKE_ARGUMENTS)
+define lane_step
+start=$$(date +%s); verdict=pass; echo "== $(2)" >> $(LANES)/$(1).log; \
+$(MAKE) --no-print-directory $(2) >> $(LANES)/$(1).log 2>&1 || verdict=FAIL; \
+echo "$$verdict $(2) ($$(( $$(date +%s) - start )) s)" | tee -a $(LANES)/$(1).steps
+endef
 
 .PHONY: signoff
 signoff: lock
-	$(MAKE) --no-print-directory finish LEVEL=rsm_slice
-	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory finish LEVEL=rsm_top
+	rm -rf $(LANES)
+	mkdir -p $(LANES)
+	$(MAKE) --no-print-directory finish LEVEL=rsm_slice && $(MAKE) --no-print-directory slice-views \
+	  && touch $(LANES)/rsm_slice.built || touch $(LANES)/rsm_slice.failed
+	( for pair in $(BUILD_STEPS); do \
+	    level=$${pair%%:*}; \
+	    $(call lane_step,builds,$${pair#*:}); \
+	    if [ $$verdict = pass ]; then touch $(LANES)/$$level.built; else touch $(LANES)/$$level.failed; fi; \
+	  done; \
+	  for step in $(CHECK_STEPS); do $(call lane_step,builds,$$step); done; \
+	  echo ended > $(LANES)/builds.ended ) & \
+	$(foreach lane,$(SIM_LANES),( for step in $(SIM_STEPS_$(lane)); do $(call lane_step,$(lane),$$step THREADS=$(SIM_THREADS)); done; \
+	  echo ended > $(LANES)/$(lane).ended ) &) \
+	for level in $(SIGNED_LEVELS); do \
+	  while [ ! -e $(LANES)/$$level.built ] && [ ! -e $(LANES)/$$level.failed ]; do sleep 10; done; \
+	  if [ -e $(LANES)/$$level.built ]; then $(call lane_step,runs,whole-$$level); \
+	  else echo "FAIL whole-$$level (its layout failed)" | tee -a $(LANES)/runs.steps; fi; \
+	done; \
+	wait; \
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed, $$step"; done; \
+	for lane in builds $(SIM_LANES); do test -e $(LANES)/$$lane.ended || failed="$$failed, lane $$lane did not end"; done; \
+	echo "==== steps"; cat $(LANES)/*.steps; \
+	failed="$$failed$$(sed -n 's/^FAIL \(.*\) ([0-9]* s)$$/, \1/p' $(LANES)/*.steps | tr -d '\n')"; \
+	failed="$$failed$$(sed -n 's/^FAIL \(whole-.*\) (its layout failed)$$/, \1/p' $(LANES)/runs.steps | tr -d '\n')"; \
 	if [ -n "$$failed" ]; then echo "failed: $${failed#, }" >&2; exit 1; fi
+
+.PHONY: top-layout
+top-layout: $(BUILD)/rsm_top/$(DB_finish).odb
 
 # OWN SIGN-OFF CHECKS
 # Scan shift through every chain, four-state outputs after reset, and the targets that the sign-off command
@@ -513,7 +582,8 @@ check-budgets-fails:
 # several corners loaded would carry the slow clock-to-output into the fast view, hiding hold misses above it.
 # $(call view_libs,LEVEL,FOLDER)
 view_libs = $(foreach corner,fast typical slow,--view $(corner)=$(2)/$(1).$(corner).lib)
-VIEW_CHECKS = rsm_slice:$(BUILD)/rsm_slice rsm_top:$(BUILD)/rsm_top rsm_slice:$(BUILD)/rsm_slice_eco rsm_top:$(BUILD)/rsm_top_eco
+VIEW_CHECKS = rsm_slice:$(BUILD)/rsm_slice rsm_top:$(BUILD)/rsm_top rsm_slice:$(BUILD)/rsm_slice_eco rsm_top:$(BUILD)/rsm_top_eco \
+  rsm_slice:$(BUILD)/rsm_slice_eco2 rsm_top:$(BUILD)/rsm_top_eco2
 VIEWS_CHECK_OUT ?= $(CHECK_DIR)/views.rpt
 
 .PHONY: check-views check-views-fails
@@ -531,20 +601,19 @@ check-views-fails: $(BUILD)/rsm_slice/rsm_slice.slow.lib $(BUILD)/rsm_slice/rsm_
 	cp $(BUILD)/rsm_slice/rsm_slice.typical.lib $(BUILD)/rsm_slice/rsm_slice.slow.lib $(CHECK_DIR)/bad/views/
 	$(call expect_failure,check-views VIEW_CHECKS=rsm_slice:$(CHECK_DIR)/bad/views VIEWS_CHECK_OUT=$(CHECK_DIR)/bad/views.rpt,VIEWS FAILED,$(CHECK_DIR)/bad/views.out)
 
-SIGNOFF_STEPS += check-scan-shift check-xprop check-targets check-budgets eco-checks views check-views
-
 # The ECO levels' own checks: scan shift and four-state outputs on their netlists, flat timing across both
 # ECO levels, and the patched bench in both simulators.
 # The ECO top keeps the frozen top's layout. Its DEF, netlist and SPEF must equal the frozen top's final ones; the
 # sign-off command's frozen check compares it with the frozen top's routed database, before fill.
 ECO_TOP_FILES = final.def rsm_top.v rsm_top.spef
 ECO_TOP_FROZEN ?= $(BUILD)/rsm_top
+ECO_TOP_DIR ?= $(BUILD)/rsm_top_eco
 
 .PHONY: check-eco-top check-eco-top-fails
-check-eco-top: $(BUILD)/rsm_top_eco/final.odb
+check-eco-top: $(ECO_TOP_DIR)/final.odb
 	status=0; \
 	for file in $(ECO_TOP_FILES); do \
-	  if cmp -s $(ECO_TOP_FROZEN)/$$file $(BUILD)/rsm_top_eco/$$file; then echo "same $$file"; \
+	  if cmp -s $(ECO_TOP_FROZEN)/$$file $(ECO_TOP_DIR)/$$file; then echo "same $$file"; \
 	  else echo "DIFFERS $$file"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "ECO TOP UNCHANGED"; else echo "ECO TOP CHANGED"; fi; \
@@ -559,7 +628,7 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 
 # Every own check on its bad inputs, each of which must fail it
 OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
-  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails
+  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails tag-alias-fails
 
 .PHONY: check-fails
 check-fails:
@@ -582,80 +651,160 @@ eco-checks:
 	  FINAL_NETLIST_rsm_top="$(BUILD)/rsm_slice_eco/rsm_slice.v $(BUILD)/rsm_top_eco/rsm_top.v" \
 	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_top_eco_final.log || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
-	$(MAKE) --no-print-directory sim ECO=1 || status=1; \
 	exit $$status
+
+.PHONY: eco2-checks
+eco2-checks:
+	status=0; \
+	$(MAKE) --no-print-directory check-eco-top ECO_TOP_DIR=$(BUILD)/rsm_top_eco2 || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(BUILD)/rsm_slice_eco2/rsm_slice.v \
+	  SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_slice_eco2.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_top SCAN_NETLIST=$(BUILD)/rsm_top_eco2/rsm_top.v \
+	  SCAN_SLICE_NETLIST=$(BUILD)/rsm_slice_eco2/rsm_slice.v SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_top_eco2.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_slice XPROP_VIEW=final FINAL_NETLIST_rsm_slice=$(BUILD)/rsm_slice_eco2/rsm_slice.v \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_slice_eco2_final.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_top XPROP_VIEW=final \
+	  FINAL_NETLIST_rsm_top="$(BUILD)/rsm_slice_eco2/rsm_slice.v $(BUILD)/rsm_top_eco2/rsm_top.v" \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_top_eco2_final.log || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco2 || status=1; \
+	exit $$status
+
+# TAG ALIAS
+# The long test of the coverage tag alias (Design review, row M4) runs in the faster simulator only. On the
+# second ECO's build it must pass. Its bad case is the length-check build under the same bench, which must
+# fail it: that failure shows the alias.
+TAG_ALIAS_PLUSARGS = +test=tag_alias
+TAG_ALIAS_BENCH ?= $(BUILD)/sim_eco2/verilator/bench
+TAG_ALIAS_LOG ?= $(CHECK_DIR)/tag_alias_eco2.log
+ALIAS_DIR = $(BUILD)/sim_alias
+ALIAS_SOURCES = $(addprefix $(ECO_SRC)/,$(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t_R.sv $(RTL_rsm_top)) \
+  $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+
+.PHONY: tag-alias tag-alias-fails
+tag-alias:
+	$(if $(filter $(BUILD)/sim_eco2/%,$(TAG_ALIAS_BENCH)),$(MAKE) --no-print-directory $(TAG_ALIAS_BENCH) ECO=2)
+	mkdir -p $(CHECK_DIR)
+	failed=0; status=0; \
+	$(TAG_ALIAS_BENCH) +verilator+seed+1 $(TAG_ALIAS_PLUSARGS) +period_ns=$(PERIOD_NS) > $(TAG_ALIAS_LOG) 2>&1 || status=$$?; \
+	$(call bench_verdict,$(TAG_ALIAS_LOG),verilator $(TAG_ALIAS_PLUSARGS)); \
+	if [ $$failed -ne 0 ]; then echo "TAG ALIAS FAILED"; exit 1; fi; \
+	echo "TAG ALIAS PASSED"
+
+$(ALIAS_DIR)/files.f: $(ECO_DIR)/patched $(ECO2_DIR)/patched
+	mkdir -p $(ALIAS_DIR)
+	printf '%s\n' $(ALIAS_SOURCES) > $@
+
+$(ALIAS_DIR)/verilator/bench: $(ALIAS_DIR)/files.f
+	$(call verilate,$<,$(ALIAS_DIR))
+
+tag-alias-fails: $(ALIAS_DIR)/verilator/bench
+	$(call expect_failure,tag-alias TAG_ALIAS_BENCH=$(ALIAS_DIR)/verilator/bench TAG_ALIAS_LOG=$(CHECK_DIR)/tag_alias_eco.log,TAG ALIAS FAILED,$(CHECK_DIR)/tag_alias_eco.out)
+	grep -m 3 "BENCH FAIL" $(CHECK_DIR)/tag_alias_eco.log
 
 # ECO
 # The length check is a patch on a copy of the sources, so that the frozen sources and their database still
-# rebuild as they were. The copy's design files name the copied sources, from the project's root.
+# rebuild as they were. The copy's design files name the copied sources, from the project's root. The second
+# ECO's copy takes the length check's patches and then its own.
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO2_PATCHES = $(ECO_PATCHES) eco/rtl2.patch $(wildcard eco/tb2.patch)
 ECO_COPIED = rtl tb macros constraints design.json designs
 
-$(ECO_DIR)/src.sum: FORCE
-	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) scripts/eco_design.py,)
+# $(call patched_rules,FOLDER,PATCHES)
+define patched_rules
+$(1)/src.sum: FORCE
+	$$(call stamp,$$(shell find $(ECO_COPIED) -type f | sort) $(2) scripts/eco_design.py,)
 
-$(ECO_DIR)/patched: $(ECO_DIR)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
-	python3 scripts/eco_design.py --src $(ECO_SRC) --design design.json --out $(ECO_DIR)/design.json
-	python3 scripts/eco_design.py --src $(ECO_SRC) --design designs/rsm_slice.json --out $(ECO_DIR)/rsm_slice.json
-	touch $@
+$(1)/patched: $(1)/src.sum
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(ECO_COPIED) $(1)/src/
+	for patch in $(2); do patch -d $(1)/src -p1 -s --no-backup-if-mismatch < $$$$patch; done
+	python3 scripts/eco_design.py --src $(1)/src --design design.json --out $(1)/design.json
+	python3 scripts/eco_design.py --src $(1)/src --design designs/rsm_slice.json --out $(1)/rsm_slice.json
+	touch $$@
 
-$(ECO_SRC)/%: $(ECO_DIR)/patched
-	@test -e $@
+$(1)/src/%: $(1)/patched
+	@test -e $$@
 
-$(ECO_DIR)/design.json $(ECO_DIR)/rsm_slice.json: $(ECO_DIR)/patched
-	@test -e $@
+$(1)/design.json $(1)/rsm_slice.json: $(1)/patched
+	@test -e $$@
+endef
+$(eval $(call patched_rules,$(ECO_DIR),$(ECO_PATCHES)))
+$(eval $(call patched_rules,$(ECO2_DIR),$(ECO2_PATCHES)))
 
 .PHONY: eco-src
-eco-src: $(ECO_DIR)/patched
+eco-src: $(ECO_DIR)/patched $(ECO2_DIR)/patched
 
-# The ECO's slice is synthesised from the patched copy as rsm_slice_eco, with the ECO's constraints.
+# Each ECO's slice is synthesised from its patched copy, with that copy's constraints.
 RTL_rsm_slice_eco = $(addprefix $(ECO_SRC)/,$(RTL_rsm_slice))
 TOP_rsm_slice_eco = rsm_slice
 SDC_rsm_slice_eco = $(ECO_SRC)/constraints/rsm_slice.func.sdc
 MACRO_LIBS_rsm_slice_eco = $(MACRO_LIBS_rsm_slice)
+PATCHED_rsm_slice_eco = $(ECO_DIR)/patched
 $(eval $(call synth_rules,rsm_slice_eco))
+
+RTL_rsm_slice_eco2 = $(addprefix $(ECO2_SRC)/,$(RTL_rsm_slice))
+TOP_rsm_slice_eco2 = rsm_slice
+SDC_rsm_slice_eco2 = $(ECO2_SRC)/constraints/rsm_slice.func.sdc
+MACRO_LIBS_rsm_slice_eco2 = $(MACRO_LIBS_rsm_slice)
+PATCHED_rsm_slice_eco2 = $(ECO2_DIR)/patched
+$(eval $(call synth_rules,rsm_slice_eco2))
 
 include eco/eco.mk
 
-# The ECO top is the frozen top with the ECO slice in all four instances.
+# Each ECO top is the frozen top with its ECO slice in all four instances.
+# $(call eco_top_rules,SLICE_FOLDER,TOP_FOLDER)
+define eco_top_rules
+$(2)/final.sum: $(BUILD)/rsm_top/$(DB_finish).odb $(1)/rsm_slice.lef $(1)/rsm_slice.slow.lib $(1)/rsm_slice.fast.lib \
+  $(1)/rsm_slice.gds FORCE
+	$$(call stamp,$(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_top/rsm_top.spef $(1)/rsm_slice.lef $(1)/rsm_slice.slow.lib \
+	  $(1)/rsm_slice.fast.lib $(1)/rsm_slice.gds flow/eco_top.tcl flow/settings.tcl flow/merge_gds.py \
+	  constraints/rsm_top.func.sdc,$$(TOOL_VERSIONS) THREADS=$$(THREADS))
+
+$(2)/final.odb $(2)/final.def $(2)/rsm_top.gds &: $(2)/final.sum
+	$$(call layout_script,rsm_top,flow/eco_top.tcl,eco_top,FROZEN_DIR=$(BUILD)/rsm_top SLICE_DIR=$(1),$(2))
+
+$(eval $(call view_rules,rsm_top,$(2),constraints/rsm_top.func.sdc,SLICE_DIR=$(1),$(1)/rsm_slice.lef \
+  $(1)/rsm_slice.slow.lib $(1)/rsm_slice.fast.lib $(1)/rsm_slice.gds $(1)/rsm_slice.typical.lib))
+endef
+
 ECO_SLICE_VIEWS = $(BUILD)/rsm_slice_eco/rsm_slice.lef $(BUILD)/rsm_slice_eco/rsm_slice.slow.lib \
   $(BUILD)/rsm_slice_eco/rsm_slice.fast.lib $(BUILD)/rsm_slice_eco/rsm_slice.gds
+ECO2_SLICE_VIEWS = $(BUILD)/rsm_slice_eco2/rsm_slice.lef $(BUILD)/rsm_slice_eco2/rsm_slice.slow.lib \
+  $(BUILD)/rsm_slice_eco2/rsm_slice.fast.lib $(BUILD)/rsm_slice_eco2/rsm_slice.gds
 
-$(BUILD)/rsm_top_eco/final.sum: $(BUILD)/rsm_top/$(DB_finish).odb $(ECO_SLICE_VIEWS) FORCE
-	$(call stamp,$(BUILD)/rsm_top/$(DB_finish).odb $(BUILD)/rsm_top/rsm_top.spef $(ECO_SLICE_VIEWS) flow/eco_top.tcl \
-	  flow/settings.tcl flow/merge_gds.py constraints/rsm_top.func.sdc,$(TOOL_VERSIONS) THREADS=$(THREADS))
+$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco,$(SDC_rsm_slice_eco),,))
+$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco2,$(SDC_rsm_slice_eco2),,))
+$(eval $(call eco_top_rules,$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco))
+$(eval $(call eco_top_rules,$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2))
 
-$(BUILD)/rsm_top_eco/final.odb $(BUILD)/rsm_top_eco/final.def $(BUILD)/rsm_top_eco/rsm_top.gds &: $(BUILD)/rsm_top_eco/final.sum
-	$(call layout_script,rsm_top,flow/eco_top.tcl,eco_top,FROZEN_DIR=$(BUILD)/rsm_top SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
-
-$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco,$(ECO_SRC)/constraints/rsm_slice.func.sdc,,))
-$(eval $(call view_rules,rsm_top,$(BUILD)/rsm_top_eco,constraints/rsm_top.func.sdc,SLICE_DIR=$(BUILD)/rsm_slice_eco,$(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib))
-
-.PHONY: eco eco-top flat-timing-eco
+.PHONY: eco eco-top eco2 eco2-top flat-timing-eco flat-timing-eco2
 eco: $(BUILD)/rsm_slice_eco/final.odb $(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib
-# The frozen top's routed database, as DEF, is the start of the ECO top's frozen check.
+eco2: $(BUILD)/rsm_slice_eco2/final.odb $(ECO2_SLICE_VIEWS) $(BUILD)/rsm_slice_eco2/rsm_slice.typical.lib
+# The frozen top's routed database, as DEF, is the start of each ECO top's frozen check.
 eco-top: $(BUILD)/rsm_top_eco/final.odb $(BUILD)/rsm_top/$(DB_route).def
+eco2-top: $(BUILD)/rsm_top_eco2/final.odb $(BUILD)/rsm_top/$(DB_route).def
 
 flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
 
+flat-timing-eco2: $(BUILD)/rsm_top_eco2/final.odb
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2)
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2)
+
 # CONTINUOUS INTEGRATION
-# The checks of the sources at both levels, the slice flow through its stitched global placement with the
-# placement check, equivalence of that netlist with the RTL, the early sign-off runs of all four levels and the
-# floorplan check. The three lanes share no target (the ECO's copy and the top's netlist are made in one lane
-# only) and run side by side, each step after the one before it in its lane. Every step runs, and any failure,
-# or a lane that does not end, fails the target.
+# The checks of the sources at both levels, the second ECO's bench, the slice flow through its stitched global
+# placement with the placement check, equivalence of that netlist with the RTL, the early sign-off runs of all
+# six levels and the floorplan check. The three lanes share no target (the ECO copies and the top's netlist are
+# made before the lanes or in one lane only) and run side by side, each step after the one before it in its
+# lane. Every step runs, and any failure, or a lane that does not end, fails the target.
 CI_LANES = slice top layout
-CI_STEPS_slice = signoff-checks-rsm_slice
+CI_STEPS_slice = signoff-checks-rsm_slice bench-rsm_slice_eco2 early-rsm_slice_eco2
 CI_STEPS_top = signoff-checks-rsm_top
 CI_STEPS_layout = 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early-rsm_slice 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch' \
-  early-rsm_top early-rsm_top_eco early-rsm_slice_eco
+  early-rsm_top early-rsm_top_eco early-rsm_slice_eco early-rsm_top_eco2
 CI_LOGS = $(BUILD)/ci
 
 # $(call ci_lane,LANE)

@@ -2,6 +2,18 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] measures.tcl]
 
 set frozen_dir $::env(FROZEN_DIR)
+
+# With ECO_PREFIX set, every cell that the stage adds, repair buffers and fill included, is named behind it,
+# so that the frozen check can except them by one pattern. Without it, new registers keep the patched
+# netlist's names and new gates and nets take eco_, as in the length-check ECO.
+set cell_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
+set gate_prefix [expr {$cell_prefix ne "" ? $cell_prefix : "eco_"}]
+
+# With ECO_KEEP_OLD_CONES set, the gates that only the changed points read stay where they are, unloaded, so
+# that no frozen cell is removed and the nets into them keep their wires. The margins are those of repair.
+set keep_old_cones [expr {[info exists ::env(ECO_KEEP_OLD_CONES)] && $::env(ECO_KEEP_OLD_CONES)}]
+set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10}]
+set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 10}]
 set patched_netlist [stage_file synth v]
 set points_file [stage_file eco_points txt]
 set coverage_banks {u_coverage.g_bank[*].u_bank.u_macro}
@@ -62,6 +74,10 @@ proc db_name {name} {
 }
 
 proc find_instance {name} {
+  global new_flops
+  if {[info exists new_flops] && [dict exists $new_flops $name]} {
+    return [dict get $new_flops $name]
+  }
   set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "no instance $name in the database"
@@ -174,7 +190,7 @@ foreach record $records {
       if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(R|L|SL)$} $cell -> base vt] || ![dict exists $twin_of $base]} {
         error "new register $name is a $cell, which has no scan twin"
       }
-      set flop [odb::dbInst_create $block [master [dict get $twin_of $base]_ASAP7_75t_$vt] [db_name $name]]
+      set flop [odb::dbInst_create $block [master [dict get $twin_of $base]_ASAP7_75t_$vt] [db_name $cell_prefix$name]]
       if {$flop eq "NULL"} {
         error "could not add register $name"
       }
@@ -187,10 +203,11 @@ foreach record $records {
 }
 
 # NEW GATES AND NETS
-# New gates and nets take the patched netlist's names behind eco_, made unique in the database.
+# New gates and nets take the patched netlist's names behind the prefix, made unique in the database.
 proc new_name {text kind} {
+  global gate_prefix
   set block [ord::get_db_block]
-  set name eco_[regsub -all {[^A-Za-z0-9_]} $text _]
+  set name $gate_prefix[regsub -all {[^A-Za-z0-9_]} $text _]
   set base $name
   set index 0
   while {[$block find$kind $name] ne "NULL"} {
@@ -265,6 +282,7 @@ report_line "registers_added [dict size $new_flops]"
 # Each changed pin leaves its old cone for the new one. The old gates that then drive nothing are removed,
 # back to the registers, macros and ports, which always stay.
 set removed {}
+set destroyed_nets {}
 
 proc combinational {inst} {
   set master [$inst getMaster]
@@ -272,14 +290,17 @@ proc combinational {inst} {
     && ![string match ICG* [$master getName]]}
 }
 
+# A gate with two outputs, such as a half adder, can lose both of its nets while its inputs are being
+# followed, so nets already destroyed are skipped.
 proc remove_unloaded {net} {
-  global removed
-  if {[load_count $net] > 0} {
+  global removed destroyed_nets
+  if {[dict exists $destroyed_nets $net] || [load_count $net] > 0} {
     return
   }
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      dict set destroyed_nets $net 1
       odb::dbNet_destroy $net
     }
     return
@@ -303,6 +324,7 @@ proc remove_unloaded {net} {
     set other [$iterm getNet]
     if {$other ne "NULL" && ![$other isSpecial] && [$iterm isOutputSignal]} {
       $iterm disconnect
+      dict set destroyed_nets $other 1
       odb::dbNet_destroy $other
     }
   }
@@ -320,7 +342,7 @@ foreach point $points {
   $iterm disconnect
   $iterm connect [dict get $nets $key]
   report_line "point $name/$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [[dict get $nets $key] getName]"
-  if {$old ne "NULL"} {
+  if {$old ne "NULL" && !$keep_old_cones} {
     remove_unloaded $old
   }
 }
@@ -516,6 +538,93 @@ dict for {name flop} $new_flops {
   report_line "clock $name [$best_net getName]"
 }
 
+# NEW CLOCK LEAVES
+# With ECO_LEAF_SINKS set, new flops get leaves of their own rather than the frozen ones. The flops are taken
+# in groups of at most that many, each nearest to the group's first, and every group gets a copy of the leaf
+# buffer nearest to it, fed from that buffer's input net and placed at the group's centre. Many new flops in
+# one place would otherwise hang long wires on the frozen leaves around them.
+if {[info exists ::env(ECO_LEAF_SINKS)]} {
+  set leaf_drivers {}
+  foreach net [dict keys $leaf_sinks] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      dict set leaf_drivers [$driver getInst] $net
+    }
+  }
+  if {![dict size $leaf_drivers]} {
+    error "no leaf buffer found for the new clock leaves"
+  }
+  set waiting [dict values $new_flops]
+  set group_index 0
+  while {[llength $waiting]} {
+    set first [lindex $waiting 0]
+    set ranked {}
+    foreach flop $waiting {
+      lappend ranked [list [distance [centre $first] [centre $flop]] $flop]
+    }
+    set group {}
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::env(ECO_LEAF_SINKS) - 1}]] {
+      lappend group [lindex $entry 1]
+    }
+    set rest {}
+    foreach flop $waiting {
+      if {$flop ni $group} {
+        lappend rest $flop
+      }
+    }
+    set waiting $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      lassign [centre $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set middle [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set model NULL
+    set best_distance inf
+    dict for {driver net} $leaf_drivers {
+      set gap [distance $middle [centre $driver]]
+      if {$gap < $best_distance} {
+        set best_distance $gap
+        set model $driver
+      }
+    }
+    set feed NULL
+    foreach iterm [$model getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+      }
+    }
+    set master [$model getMaster]
+    set buffer [odb::dbInst_create $block $master [new_name clock_leaf_buffer_$group_index Inst]]
+    set leaf [odb::dbNet_create $block [new_name clock_leaf_$group_index Net]]
+    $leaf setSigType CLOCK
+    set rule [[dict get $leaf_drivers $model] getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $leaf setNonDefaultRule $rule
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $feed
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $leaf
+      }
+    }
+    $buffer setLocation [expr {[lindex $middle 0] - [$master getWidth] / 2}] [expr {[lindex $middle 1] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach flop $group {
+      set clock [$flop findITerm CLK]
+      $clock disconnect
+      $clock connect $leaf
+    }
+    report_line "clock_leaf [$buffer getName] [$master getName] from [$model getName] sinks [llength $group]"
+    incr group_index
+  }
+  legalise
+}
+
 # SCAN CHAINS
 # Each chain is followed from its scan input, from SI to SI, through the port buffer and the buffers and
 # inverter pairs that repair put into it.
@@ -628,8 +737,6 @@ global_route -end_incremental
 # REPAIR
 # The frozen cells, and the frozen nets whose pins are as they were, are marked dont_touch, so that repair
 # sizes and buffers only the new logic. Repair runs only where the design misses the margins.
-set setup_margin_ps 10
-set hold_margin_ps 10
 estimate_parasitics -global_routing
 timing_summary global_route
 
@@ -668,6 +775,15 @@ if {$setup < $setup_margin_ps || $hold < $hold_margin_ps} {
   }
   estimate_parasitics -global_routing
   timing_summary repaired
+}
+
+if {$cell_prefix ne ""} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_cells $name] && ![string match $cell_prefix* $name]} {
+      $inst rename $cell_prefix$name
+    }
+  }
 }
 
 # CHANGES
@@ -806,7 +922,7 @@ foreach filler $fillers {
   $inst setPlacementStatus PLACED
   incr restored
 }
-filler_placement -prefix ECO_FILLER_ $filler_masters
+filler_placement -prefix [expr {$cell_prefix ne "" ? "${cell_prefix}FILLER_" : "ECO_FILLER_"}] $filler_masters
 check_placement
 global_connect
 report_line "fillers_restored $restored"

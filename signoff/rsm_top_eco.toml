@@ -28,9 +28,29 @@ except = ["FILLER_*"]
 reason = "the ECO changes only the inside of the slice, whose outline and pins stay as they were; the fill cells are the frozen top's finish stage, which runs after the routed database is written"
 
 # ECO TARGETS
-# The top's own layout does not change: make check-eco-top holds its DEF, netlist and SPEF equal to the frozen
-# top's. Its slack on the ECO slice's views stays within 5 ps of the frozen top's 99.3 ps (setup) and 9.6 ps
-# (hold).
+# The top's own layout does not change: no cell is added, removed, resized or moved and no net is rerouted, and
+# make check-eco-top holds its DEF, netlist and SPEF equal to the frozen top's. Its slack on the ECO slice's
+# views stays within 5 ps of the frozen top's 99.3 ps (setup) and 9.6 ps (hold).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.094
