@@ -47,6 +47,9 @@ Sizes
    * - ``TIMEOUT``, ``RETRIES``
      - 8, 3
      - 1, 1 (pipeline: an expire at the first visit without progress)
+   * - tag clears queued (second ECO)
+     - 8 per bank
+     - 2 (pipeline, one per slot)
 
 The PSN and MSN spaces keep the ratios of the design: behind the window is
 the half of the space below the base, and a late message is the half below
@@ -70,6 +73,15 @@ any time, sends timeout NACKs and expires, and an expire reaches the slice
 within one slice event (two or three in the variants that say so). The top keeps the
 NACK_SEQ state in ack order, and the engine takes each ack word as it leaves.
 
+The retirement of an expired head writes a tag that matches no MSN into its
+slot's coverage word (second ECO). The model takes that write inside the
+retire event. In the slice a packet judged before the commit reads and writes
+the word before the clear lands, and no descriptor issues from the commit
+until the clear is written, so no packet event can fall between the commit
+and the clear. A peer init writes every word with the same kind of tag, so it
+gives the same words before or after a clear. With exact tags the write
+changes nothing that is read, so only the runs with raw tags make it.
+
 The engine checks what it receives. An ACK for a PSN that it never sent or
 that was accepted before, a NACK_ERR for a well-formed descriptor, a credit
 beyond ``SLOTS``, a timeout NACK for an MSN it never started, and a NACK_SEQ
@@ -81,7 +93,9 @@ PSNs inside the window, open slots on sent messages, and an outstanding
 NACK_SEQ on a hole that is still open. The liveness property asks that from
 every state the sender can reach a state in which everything sent has retired
 and been acknowledged. Peer init is checked in its own run with one packet in
-flight, because with two the run exceeds five minutes.
+flight, because with two the run exceeds five minutes. The peer init run with
+raw tags checks safety only, because its liveness pass alone takes it past
+five minutes. Liveness with peer init is checked with exact tags.
 
 Left out: more than one peer, the slices and the round-robin merges, message
 lengths other than two packets, malformed descriptors and descriptor errors,
@@ -125,26 +139,60 @@ all ones. Coverage words carry their MSN tag, and both model slots share one
 bank, as slots 0 to 3 of a peer do in the design. Completions and expires
 carry their MSN and act only on an open slot of that MSN that is neither
 complete nor aborted, and in one cycle the completion is applied first.
-Retirement takes the head when it is aborted, or complete with the last
-completion record in hand, and otherwise re-reads its coverage word in a cycle
-in which no descriptor reads or writes the bank. While a re-read waits, the
-issue stage loads no descriptor. The sweeper fetch samples the waiting and
-progress bits and clears progress unless a packet sets it on the same edge,
-and an expire lands three edges after the fetch answer. A second peer can load
-the input register to keep the coverage bank busy. The engine sees acks at
-edge 6 and credits at retirement, which is the fastest the sender can react.
+Retirement takes a complete head at once when the last completion record is
+in hand. A complete head without it re-reads its coverage word in a cycle in
+which no descriptor reads or writes the bank, and retires on the next edge.
+Once the re-read has waited one cycle, no descriptor is loaded into the input
+register until it is done. An aborted head retires at once, as in the earlier
+builds. The sweeper fetch samples the waiting and progress bits and clears
+progress unless a packet sets it on the same edge, and an expire lands three
+edges after the fetch answer. A second peer can load the input register to
+keep the coverage bank busy. The engine sees acks at edge 6 and credits at
+retirement, which is the fastest the sender can react. The sender may also
+run one message ahead of its credits, so a packet of the slot's next message
+can wait in the input register while the slot's old message retires.
+
+With the tag clear (second ECO), the commit of an expired head queues a clear
+of its word. The oldest queued clear is written in a cycle in which no
+descriptor reads or writes the bank and no re-read is pending, so a re-read
+goes first. Issue is the move from the input register into the bitmap stage
+(edge 4). It is held in the commit cycle and in every cycle in which a clear
+is queued. A held descriptor stays in the input register and issues in the
+first cycle without hold. Its bitmap read in the held cycles has no effect
+and is not modelled beyond the single-port check.
 
 Every classification is compared with the specification's rules on an
 abstract window (received set and base), every coverage read with the
 coverage that the earlier packets of its message added, and every retirement
-with the packets that were accepted. Single-port use of the bitmap and of the
-coverage bank, the base at classification, and the re-read wait of at most 5
-cycles are assertions. The liveness property asks that the pipeline can always
-drain and every open message retire.
+with the packets that were accepted. The reference coverage is cleared with
+the word, so a packet that reads the cleared word must find no match. These
+are assertions:
 
-Left out: peer init (checked in the message model), the retirement FIFO and
-completion credits, ack credits, the top's ack-state register file and its
-bypass, and message lengths other than two packets.
+* The bitmap and the coverage bank are used at most once a cycle, and the
+  clear counts as an access.
+* Classification sees the current base.
+* A re-read waits at most 5 cycles.
+* A clear never lands on the coverage of a message in the window. The only
+  coverage that it may wipe is that of a message behind the window, which in
+  practice is a late packet of the expired message judged before the commit.
+* After an expired retirement with no other clear queued, issue is held for
+  at most 5 cycles, the specification's bound without a peer init.
+* The clear queue never holds more than 2 entries, one per slot. The
+  specification's queue holds 8 per bank, which the model cannot approach
+  with 2 slots and issue held, so its own maximum is the sharper check.
+
+The liveness property asks that the pipeline can always drain, every open
+message retire and every queued clear be written.
+
+Left out: peer init (checked in the message model), so the hold of up to 7
+cycles after a peer init issued in the cycle before the commit is not
+reached. Also left out are the retirement FIFO and completion credits, ack
+credits, the top's ack-state register file and its bypass, and message
+lengths other than two packets. The second peer never retires, so one re-read
+slot is in use at a time, the order of two slots on different banks is not
+checked, and a queued clear never meets a pending re-read (a probe assertion
+for that case did not fail), so the rule that the re-read goes first is not
+exercised.
 
 What the models decide
 ----------------------
@@ -165,6 +213,13 @@ The plan leaves these open, and the models take the reading given here:
 * Peer init clears the window and sets the head at once in its slot of the
   stream. Software may give it any new head, including an MSN that the peer
   used just before.
+* In the message model the tag clear is part of the retire event. In the
+  pipeline model it is a queued write after the commit, as in the RTL.
+* The descriptor loaded into the input register is the one that the sender
+  chose from the state before the edge.
+* The model's re-read bubble acts on the load of the input register, so a
+  descriptor already loaded still issues, one cycle more than the issue stage
+  allows. The tag clear hold acts at issue itself.
 
 Runs
 ----
@@ -247,6 +302,119 @@ checks.
      - 88
      - 0
 
+Run ``model-2`` checked a draft of the tag clear, in which the expired head
+retired one edge after writing its clear through the re-read slot. The RTL
+follows the rule of the Interface page (section Coverage tag clear) instead,
+so ``model-2`` describes no build and its figures are not kept.
+
+Run ``model-3`` checks that rule. It is ``make model MODEL_THREADS=4`` with
+rumur 2025.02.02 (Debian package 2025.02.02-1) and gcc 12.4.0 at ``-O2
+-mcx16``, 4 threads per run, one run at a time, 8 min 40 s for all seventeen
+checks on a machine shared with other jobs. Every check ended with its
+expected outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - setting
+     - result
+     - states
+     - time (s)
+   * - ``protocol``
+     - as planned, with the changes proposed below
+     - no error, liveness holds
+     - 1,203,690
+     - 34
+   * - ``protocol_init``
+     - peer init, one packet in flight
+     - no error, liveness holds
+     - 7,205,312
+     - 154
+   * - ``protocol_init_as_written``
+     - no init-done ack to the engine
+     - more message credits than slots
+     - 4,610
+     - 0
+   * - ``protocol_expire_over_init``
+     - expire not dropped at peer init
+     - message expired without an expire for its MSN
+     - 41,436
+     - 0
+   * - ``protocol_nack_as_written``
+     - NACK_SEQ ends only on ACK
+     - outstanding NACK_SEQ has an open hole
+     - 73,739
+     - 1
+   * - ``protocol_tag_wrap``
+     - coverage tag compared as the raw MSN
+     - no error, liveness holds
+     - 1,737,333
+     - 46
+   * - ``protocol_init_tag_wrap``
+     - raw tag with peer init, one packet in flight, no liveness
+     - no error
+     - 9,820,144
+     - 73
+   * - ``protocol_no_tag_clear``
+     - raw tag, no tag clear (earlier builds)
+     - message complete with a packet missing
+     - 5,404,895
+     - 45
+   * - ``protocol_mutant1``
+     - fault: expire ignores its MSN
+     - message expired without an expire for its MSN
+     - 287,000
+     - 2
+   * - ``protocol_mutant2``
+     - fault: duplicate filter off
+     - message complete with a packet missing
+     - 1,087
+     - 0
+   * - ``pipeline``
+     - as planned, with the tag clear and its issue hold
+     - no error, liveness holds
+     - 495,650
+     - 35
+   * - ``pipeline_tag_wrap``
+     - coverage tag compared as the raw MSN
+     - no error, liveness holds
+     - 495,650
+     - 35
+   * - ``pipeline_no_tag_clear``
+     - raw tag, no tag clear and no hold (earlier builds)
+     - message complete with a packet missing
+     - 827,108
+     - 11
+   * - ``pipeline_issue_on_commit``
+     - raw tag, fault: a descriptor may issue in the commit cycle
+     - tag clear wipes the coverage of another message
+     - 97,759
+     - 1
+   * - ``pipeline_mutant1``
+     - fault: duplicate test ignores the lap bit
+     - classification differs from the window rules
+     - 381
+     - 0
+   * - ``pipeline_mutant2``
+     - fault: no issue bubble for the re-read
+     - retirement re-read waits too long for its bank
+     - 91,445
+     - 1
+   * - ``pipeline_mutant3``
+     - fault: base advanced a cycle late, from the bitmap itself
+     - base is the lowest PSN not received
+     - 110
+     - 0
+
+The ``protocol`` and ``protocol_init`` runs explore exactly the states of
+``model-1``, because with exact tags the clear is left out. In the pipeline
+model a cleared word holds only its tag, so the words that expired messages
+leave no longer differ, and with the clear the run with raw tags explores
+exactly the states of the default run. The pipeline runs of ``model-3`` also
+differ from ``model-1`` in the sender, which may now run one message ahead of
+its credits and loads the descriptor that it chose before the edge.
+
 For an expected failure the figure is the number of states explored when the
 error was found, which changes from run to run with the timing of the four
 threads. A check passes only when its run ends with the expected
@@ -254,9 +422,30 @@ outcome. A time-out after 300 s, a missing constant or any other error is a
 failure. ``make model MODEL_ONLY=NAME`` runs one check, and every variant is a
 constant of its model, set by ``formal/model.mk``.
 
-A scratch run of the pipeline model with the re-read bound set to 4 cycles
-fails on that assertion, so 5 cycles is the bound that the issue bubble gives.
-That run is not one of the checks of ``make model``.
+Scratch runs of the pipeline model on the same build, which are not checks of
+``make model``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - re-read bound set to 4 cycles
+     - fails on that assertion, so the model's bubble gives 5 cycles
+   * - re-read bubble moved to the issue stage, bound 4, then 3
+     - passes at 4 and fails at 3
+   * - hold bound set to 4, then 3 cycles
+     - passes at 4 and fails at 3, so an isolated expired retirement holds
+       issue for 4 cycles in the model
+   * - clear queue of 1 entry
+     - fails on the overflow assertion after two expired retirements in a row
+   * - hold applied where the input register is loaded, a cycle before issue
+     - tag clear wipes the coverage of another message
+   * - issue in the commit cycle, with a sender that never runs ahead of its
+       credits
+     - no error
+   * - assertion that no clear is queued while a re-read is pending
+     - no error, so the two never meet in the model
 
 Findings
 --------
@@ -287,19 +476,46 @@ Findings
   nothing. After 8192 such expiries in a row in one slot (65536 MSNs) the old
   word matches the new MSN, and the new message completes on bytes it never
   received. It takes about 8.4 million cycles with the shortest timeout, so
-  it is a weakness rather than a likely fault. It can be closed by writing a
-  non-matching tag (as peer init does) when an expired message retires, in a
-  cycle in which the bank is idle, like the re-read. The default models
-  assume a tag that does not wrap in their runs, and the ``tag_wrap`` checks
-  show the failure.
+  it is a weakness rather than a likely fault. The second ECO build closes
+  it. Every expired retirement queues a write of a tag that matches no MSN
+  into its word, and issue is held until the write is done. With that write
+  the ``tag_wrap`` checks, which compare the raw tag, pass, and so does
+  ``protocol_init_tag_wrap`` with peer init. ``protocol_no_tag_clear`` and
+  ``pipeline_no_tag_clear`` turn the write and the hold off and still show
+  the failure of the earlier builds.
 * **Re-read bound.** With the issue bubble a retirement re-read waits at
-  most 5 cycles. Without it, traffic of other peers on the bank can starve
-  the re-read for ever, which the model shows.
+  most 5 cycles. Without the bubble, descriptors of the peer every other
+  cycle keep the bank busy on every edge and starve the re-read for ever
+  (``pipeline_mutant2``). The model's bubble stops the load of the input
+  register, so the descriptor already loaded still issues, which the RTL's
+  issue stage does not allow. A scratch copy with the bubble at the issue
+  stage holds at 4 cycles and fails at 3, so the failure at 4 belongs to the
+  model's own placement of the bubble, and 5 cycles is not tight for a
+  bubble at the issue stage.
+* **Hold from the commit cycle.** The issue hold must start in the commit
+  cycle of the expired retirement. A descriptor issued in that cycle is
+  judged against the new head, so a packet of the slot's next message is
+  accepted, reads the old word before the clear and writes its own, and the
+  clear then wipes it (``pipeline_issue_on_commit``). The same happens when
+  the hold stops the load of the input register instead of issue. Such a
+  packet must have been sent before the credit of the expired message
+  returned, because with a sender that keeps to its credits the scratch copy
+  without the commit-cycle hold finds no error. The hold therefore protects
+  the slice against a packet that runs ahead of the message window, which is
+  otherwise refused as NACK_ERR.
+* **Hold and queue bounds.** In the model an isolated expired retirement
+  holds issue for at most 4 cycles (the commit cycle, the coverage read and
+  write of a packet judged in the commit cycle, and the clear). The
+  specification's 5 cycles include a re-read waiting on the same bank, which
+  the model cannot produce, and its 7 cycles a peer init, which it leaves
+  out. The clear queue holds at most one clear per slot, which two expired
+  retirements in a row reach.
 * **MSN checks on completion and expire.** In the planned pipeline a slot is
   reopened only by a descriptor classified after its retirement, which reaches
   the window after any late completion, and an expire lands within three
   edges of its fetch answer, before a new message can be started on the
-  returned credit. Neither check is reached in the pipeline model, so they
+  returned credit. Neither check is reached in the pipeline model (scratch
+  copies of the ``model-3`` build without each check find no error), so they
   guard against the peer-init case above and against slower paths. The
   message model shows the failure of an expire without its MSN check when the
   expire is allowed to wait three slice events.
@@ -310,9 +526,9 @@ Findings
 Counterexamples
 ---------------
 
-Each is in ``tests/cases/models/`` as a short list of steps at the ports of
-``rsm_top``, for ``+test=models``. A ``desc`` step gives peer, PSN, MSN,
-offset, length and message length. ``re_credit hold`` and ``re_credit give N``
+The first four are in ``tests/cases/models/`` as short lists of steps at the
+ports of ``rsm_top``, for ``+test=models``. A ``desc`` step gives peer, PSN,
+MSN, offset, length and message length. ``re_credit hold`` and ``re_credit give N``
 withhold and grant engine credits. ``write`` is an AXI write, and the
 ``expect`` lines give the ack words, credits and completions in the order
 that they must appear on ``re_tx`` and ``cmp``.
@@ -348,5 +564,30 @@ that they must appear on ``re_tx`` and ``cmp``.
   messages after slot 0 each get one complete packet, so slot 0 is opened by
   the gap rule, gets no packet and expires. After 8192 rounds MSN 65536 (0)
   gets one packet of 64 of 128 bytes (PSN 57345, offset 64) and must not
-  complete. As specified it completes with 128 bytes. It takes about 8.4
-  million cycles and is not part of the short bench run.
+  complete. The frozen and length-check builds complete it with 128 bytes.
+  The second ECO build must not. It takes about 8.4 million cycles and is
+  not part of the short bench run.
+
+Issue in the commit cycle (``pipeline_issue_on_commit``, not yet a bench case)
+  The model's trace, in the design's numbers, with ``TIMEOUT`` = 1 and
+  ``RETRIES`` = 0 and messages of two 64-byte packets:
+
+  #. Peer 7 sends PSN 2, the first packet of message 1. It opens message 0 by
+     the gap rule, and message 0 gets no packet.
+  #. The sweeper expires message 0.
+  #. PSN 0 of message 0 is judged in the cycle before the commit, against the
+     old head, so it is acked ACK. It reads the word of slot 0 in the commit
+     cycle and writes it in the next, which keeps the bank busy.
+  #. PSN 16, the first packet of message 8, was sent before the credit of
+     message 0 came back and waits at issue in the commit cycle.
+  #. With issue allowed in the commit cycle, PSN 16 is judged against the new
+     head, acked ACK, and writes the tag of message 8 into the word. The clear
+     is written in the next idle cycle of the bank and wipes it.
+  #. Message 8 then never completes, although both of its packets are acked
+     ACK, and it ends by expiry.
+
+  With the specified hold, PSN 16 is either judged before the commit (NACK_ERR,
+  so it must be sent again) or issued after the clear, and message 8 completes
+  with 128 bytes once PSN 17 arrives. The commit cycle cannot be set at the
+  ports, so a bench case should place PSN 0 and PSN 16 at each cycle over a
+  range around the expire command, as ``expire_over_init.txt`` does.

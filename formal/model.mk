@@ -15,11 +15,15 @@ protocol_init              rsm_protocol  PEER_INIT=true,NET=1                   
 protocol_init_as_written   rsm_protocol  PEER_INIT=true,NET=1,INIT_MARK=false              more message credits than slots
 protocol_expire_over_init  rsm_protocol  PEER_INIT=true,NET=1,INIT_FENCES_EXPIRE=false,EXP_RACE=2  message expired without an expire for its MSN
 protocol_nack_as_written   rsm_protocol  NACK_ENDS_ON_DUP=false                            outstanding NACK_SEQ has an open hole
-protocol_tag_wrap          rsm_protocol  TAG_EXACT=false                                   message complete with a packet missing
+protocol_tag_wrap          rsm_protocol  TAG_EXACT=false                                   -
+protocol_init_tag_wrap     rsm_protocol  PEER_INIT=true,NET=1,TAG_EXACT=false,CHECK_LIVENESS=false  -
+protocol_no_tag_clear      rsm_protocol  TAG_EXACT=false,TAG_CLEAR=false                   message complete with a packet missing
 protocol_mutant1           rsm_protocol  MUTANT=1,EXP_RACE=3                               message expired without an expire for its MSN
 protocol_mutant2           rsm_protocol  MUTANT=2                                          message complete with a packet missing
 pipeline                   rsm_pipeline  -                                                 -
-pipeline_tag_wrap          rsm_pipeline  TAG_WRAP=true                                     message complete with a packet missing
+pipeline_tag_wrap          rsm_pipeline  TAG_WRAP=true                                     -
+pipeline_no_tag_clear      rsm_pipeline  TAG_WRAP=true,TAG_CLEAR=false                     message complete with a packet missing
+pipeline_issue_on_commit   rsm_pipeline  TAG_WRAP=true,ISSUE_ON_COMMIT=true                 tag clear wipes the coverage of another message
 pipeline_mutant1           rsm_pipeline  MUTANT=1                                          classification differs from the window rules
 pipeline_mutant2           rsm_pipeline  MUTANT=2                                          retirement re-read waits too long for its bank
 pipeline_mutant3           rsm_pipeline  MUTANT=3                                          base is the lowest PSN not received

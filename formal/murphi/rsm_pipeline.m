@@ -8,6 +8,8 @@ const
   MSN_HALF: 4;
   PKTS: 2;                      -- packets per message, one byte each
   REREAD_WAIT: 5;               -- most cycles a retirement re-read may wait
+  HOLD_LIMIT: 5;                -- most cycles of issue hold for one expired retirement
+  CLEAR_QUEUE: 2;               -- tag clear queue, one entry per slot
 
 -- VARIANTS
   -- Deliberate faults: 1 duplicate test ignores the lap bit, 2 no issue bubble for
@@ -22,6 +24,14 @@ const
   -- was written, which is what the wide tag gives in any run this small
   -- model can reach.
   TAG_WRAP: false;
+
+  -- An expired retirement queues a clear of its coverage word's tag, and
+  -- issue is held from its commit cycle until the queue is empty. False
+  -- writes nothing and holds nothing, as the builds before the second ECO.
+  TAG_CLEAR: true;
+
+  -- Fault of the hold: a descriptor may issue in the commit cycle itself.
+  ISSUE_ON_COMMIT: false;
 
 type
   psn_t: 0..PSN_SPACE-1;
@@ -100,6 +110,11 @@ var
   rr_valid: boolean;
   rr_word: cov_t;
 
+  -- TAG CLEAR QUEUE
+  cq_len: 0..CLEAR_QUEUE;
+  cq: array[0..CLEAR_QUEUE-1] of slot_t;   -- oldest first
+  hold_cycles: 0..HOLD_LIMIT;   -- check only: hold so far after an isolated expired retirement
+
   -- SWEEPER AND EXPIRE PATH
   rsp_valid: boolean;
   rsp_waiting: array[slot_t] of boolean;
@@ -137,6 +152,16 @@ end;
 function lap(q: psn_t): lap_t;
 begin
   return (q / W) % 2;
+end;
+
+-- Reset and the tag clear write a tag whose low bits differ from the slot,
+-- so no MSN of the slot matches it. The other fields are idle.
+function blank_word(s: slot_t): cov_t;
+var w: cov_t;
+begin
+  undefine w;
+  w.tag := (s + 1) % SLOTS;
+  return w;
 end;
 
 function in_window(m: msn_t; h: msn_t): boolean;
@@ -277,7 +302,9 @@ end;
 
 -- ENVIRONMENT
 -- The sender may send any PSN from one behind its lowest unacknowledged PSN
--- to one beyond its window, as long as it holds the message credit.
+-- to one beyond its window. It may also run one message ahead of its
+-- credits, which the slice must refuse (NACK_ERR) unless the head has
+-- passed by the time the packet is judged.
 function candidate(c: choice_t): desc_t;
 var p: desc_t;
 begin
@@ -298,7 +325,7 @@ begin
     return true;
   end;
   p := candidate(c);
-  return in_window(p.msn, e_head) | msn_dist(p.msn, e_head) >= MSN_HALF;
+  return msn_dist(p.msn, e_head) <= SLOTS | msn_dist(p.msn, e_head) >= MSN_HALF;
 end;
 
 -- Slots 0 to 3 of a peer share a bank in the design, so both model slots
@@ -342,9 +369,7 @@ begin
     win[s].complete := false;
     win[s].aborted := false;
     win[s].progress := false;
-    cov[s].tag := (s + 1) % SLOTS;
-    cov[s].covered := 0;
-    cov[s].length := 0;
+    cov[s] := blank_word(s);
     spec_cov[s] := cov[s];
     cov_fresh[s] := false;
     spec_fresh[s] := false;
@@ -363,6 +388,9 @@ begin
   cv_other := false;
   rr_valid := false;
   undefine rr_word;
+  cq_len := 0;
+  undefine cq;
+  hold_cycles := 0;
 
   rsp_valid := false;
   undefine rsp_waiting;
@@ -397,6 +425,8 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
       hs: slot_t; s: slot_t; t: slot_t; m: msn_t; d: msn_t; e: psn_t;
       retire: boolean; expired: boolean; length: 0..PKTS;
       need_rr: boolean; read_now: boolean; decided: expire_t;
+      committing: boolean; hold: boolean; loaded: desc_t;
+      accesses: 0..5;
       o_fresh: array[slot_t] of boolean;
       kind: kind_t; want: kind_t; word: cov_t; fresh: word_t; received: boolean;
   begin
@@ -404,6 +434,7 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
     o_base := base;
     o_win := win;
     o_fresh := cov_fresh;
+    loaded := candidate(c);
 
     -- RETIREMENT
     hs := o_head % SLOTS;
@@ -427,13 +458,14 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
       end;
     end;
 
-    -- re-read takes its bank only in a cycle that no descriptor uses it
+    -- re-read takes the bank only in a cycle that no descriptor uses it
     read_now := need_rr & !bank_busy(hs);
     rr_valid := read_now;
+    undefine rr_word;
+    accesses := 0;
     if read_now then
+      accesses := 1;
       rr_word := cov[hs];
-    else
-      undefine rr_word;
     end;
     rr_pending := need_rr & !read_now;
     if rr_pending then
@@ -453,6 +485,47 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
         end;
         assert length = PKTS "completion carries a wrong message length";
       end;
+    end;
+
+    -- ISSUE HOLD
+    -- The hold is combinational in the commit cycle, because a descriptor
+    -- issued then would be judged against the new head before the clear.
+    committing := TAG_CLEAR & retire & expired;
+    hold := (committing & !ISSUE_ON_COMMIT) | cq_len > 0;
+    if committing & cq_len = 0 then
+      hold_cycles := 1;
+    elsif cq_len > 0 & !committing & hold_cycles > 0 then
+      assert hold_cycles < HOLD_LIMIT "issue held too long after an expired retirement";
+      hold_cycles := hold_cycles + 1;
+    else
+      hold_cycles := 0;
+    end;
+
+    -- TAG CLEAR
+    -- The oldest clear takes an idle bank cycle in which no re-read waits.
+    -- It may meet only the word of a message behind the window, which a
+    -- late packet judged before the commit has written.
+    if cq_len > 0 & !need_rr & !bank_busy(cq[0]) then
+      accesses := accesses + 1;
+      s := cq[0];
+      assert !spec_fresh[s] | !in_window(spec_cov[s].tag, o_head)
+        "tag clear wipes the coverage of another message";
+      cov[s] := blank_word(s);
+      cov_fresh[s] := false;
+      spec_cov[s] := cov[s];
+      spec_fresh[s] := false;
+      for i: 0..CLEAR_QUEUE-1 do
+        if i + 1 < cq_len then
+          cq[i] := cq[i + 1];
+        end;
+      end;
+      undefine cq[cq_len - 1];
+      cq_len := cq_len - 1;
+    end;
+    if committing then
+      assert cq_len < CLEAR_QUEUE "tag clear queue overflows";
+      cq[cq_len] := hs;
+      cq_len := cq_len + 1;
     end;
 
     -- EXPIRE DECISION
@@ -544,6 +617,7 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
 
     -- COVERAGE WRITE
     if cv_valid then
+      accesses := accesses + 1;
       s := cv_desc.msn % SLOTS;
       word := cv_word;
       if isundefined(word.tag) | word.tag != cv_desc.msn | (!cv_fresh & !TAG_WRAP) then
@@ -569,6 +643,12 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
 
     -- OTHER PEER
     -- It reads its own coverage word on one edge and writes it on the next.
+    if cl_other then
+      accesses := accesses + 1;
+    end;
+    if cv_other then
+      accesses := accesses + 1;
+    end;
     cv_other := cl_other;
     cl_other := false;
     if rd_valid then
@@ -578,6 +658,7 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
     -- COVERAGE READ AND ACK OUT
     if cl_valid & cl_kind = ACK then
       assert !cv_valid & !cv_other "coverage read and write in one cycle";
+      accesses := accesses + 1;
       s := cl_desc.msn % SLOTS;
       if !isundefined(cov[s].tag) & cov[s].tag = cl_desc.msn & (o_fresh[s] | TAG_WRAP) then
         assert cov[s].covered = cl_expect "coverage read misses an earlier update";
@@ -608,6 +689,7 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
     undefine cl_desc;
     undefine cl_kind;
     undefine cl_expect;
+    assert accesses <= 1 "coverage bank accessed twice in one cycle";
 
     -- BASE ADVANCE
     if written_valid then
@@ -685,9 +767,13 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
       end;
     end;
 
-    -- BITMAP READ
+    -- ISSUE AND BITMAP READ
+    -- A held descriptor reads its bitmap word all the same and stays in the
+    -- input register. It reads the word again when it issues.
     if in_valid then
       assert !rd_valid "bitmap read and write in one cycle";
+    end;
+    if in_valid & !hold then
       rd_valid := true;
       rd_desc := in_desc;
       if in_desc.other then
@@ -704,8 +790,8 @@ ruleset c: choice_t; f: boolean; x: 0..SLOTS do
     -- INPUT REGISTER
     if c != 0 then
       in_valid := true;
-      in_desc := candidate(c);
-    else
+      in_desc := loaded;
+    elsif !hold then
       in_valid := false;
       undefine in_desc;
     end;
@@ -726,5 +812,5 @@ invariant "base is the lowest PSN not received"
   written_valid | base = spec_base;
 
 liveness "pipeline drains and every open message retires"
-  !in_valid & !rd_valid & !cl_valid & !cv_valid & !wn_valid
+  !in_valid & !rd_valid & !cl_valid & !cv_valid & !wn_valid & cq_len = 0
   & forall s: slot_t do !win[s].open end;

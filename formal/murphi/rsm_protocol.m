@@ -32,6 +32,11 @@ const
   -- design does with its 16-bit tag.
   TAG_EXACT: true;
 
+  -- The retirement of an expired head clears its slot's coverage word to a
+  -- tag that matches no MSN. False writes nothing, as the builds before the
+  -- second ECO.
+  TAG_CLEAR: true;
+
   -- The top drops an expire for a peer whose init is in flight, so an
   -- expire fetched before the init cannot abort a new message with the same
   -- MSN. False gives the interface as written.
@@ -267,6 +272,16 @@ begin
 end;
 
 -- SLICE RULES
+-- Reset, peer init and the tag clear write a tag whose low bits differ from
+-- the slot, so no MSN of the slot matches it. The other fields are idle.
+procedure cov_blank(s: slot_t);
+begin
+  undefine cov[s];
+  if !TAG_EXACT then
+    cov[s].tag := (s + 1) % SLOTS;
+  end;
+end;
+
 procedure slot_clear(s: slot_t);
 begin
   win[s].open := false;
@@ -497,11 +512,7 @@ begin
   epoch := false;
   for s: slot_t do
     slot_clear(s);
-    if !TAG_EXACT then
-      cov[s].tag := (s + 1) % SLOTS;
-      cov[s].covered := 0;
-      cov[s].length := 0;
-    end;
+    cov_blank(s);
     tok[s].age := 0;
     tok[s].retries := 0;
   end;
@@ -576,11 +587,7 @@ begin
   head := e_next_msn;
   for s: slot_t do
     slot_clear(s);
-    if !TAG_EXACT then
-      cov[s].tag := (s + 1) % SLOTS;
-      cov[s].covered := 0;
-      cov[s].length := 0;
-    end;
+    cov_blank(s);
   end;
   epoch := !epoch;
   cmp_next := head;
@@ -628,6 +635,11 @@ ruleset i: net_i do
 endruleset;
 
 -- SLICE RULES
+-- The tag clear of an expired head is taken inside its retirement. The
+-- slice issues nothing from the commit until the clear is written, and a
+-- packet judged before the commit reads and writes the word before the clear
+-- lands, so no packet event can fall between the two. Exact tags never
+-- alias, so there the clear is left out.
 rule "retire"
   win[head % SLOTS].open
   & (win[head % SLOTS].complete | win[head % SLOTS].aborted)
@@ -651,6 +663,9 @@ begin
   cmp_next := (cmp_next + 1) % MSN_SPACE;
 
   push(CREDIT, 0, 0, 0);
+  if TAG_CLEAR & !TAG_EXACT & win[s].aborted then
+    cov_blank(s);
+  end;
   slot_clear(s);
   head := (head + 1) % MSN_SPACE;
 end;
