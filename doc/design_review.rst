@@ -244,12 +244,17 @@ first interface. Each was fixed there, and each counterexample is a case of
        without the drop. Passes.
    * - M4
      - A slot whose message expires with no packet 8,192 times in a row keeps
-       its coverage tag, so the MSN 65,536 later could match it and complete
-       on bytes it never received (about 8.4 million cycles at the shortest
-       timeout).
-     - low
-     - Open. A non-matching tag written at such a retirement would close it.
-     - The protocol and pipeline models (tag_wrap). Too long for the bench.
+       its coverage tag, so the MSN 65,536 later matches it and completes on
+       bytes it never received (about 8.4 million cycles at the shortest
+       timeout). The host then sees a completion without its payload.
+     - high (first rated low, by its rarity)
+     - Open in the frozen and length-check builds. The second ECO clears the
+       tag at every expired retirement (Interface, section Coverage tag
+       clear).
+     - ``+test=tag_alias`` (``make tag-alias``), which must fail on the
+       length-check build and pass on the second ECO build. The models'
+       tag_wrap checks pass with the clear, and their no_tag_clear checks
+       show the alias.
 
 Closure findings
 ----------------
@@ -368,11 +373,12 @@ specifies in every case. These were found:
      - ``+test=length_check``.
    * - E4
      - After the tag alias of row M4, an opening packet is compared with the
-       old word's length and can be dropped.
-     - low
-     - Stated as the exception in the Length check section. It closes with
-       row M4.
-     - None: too long for the bench, as M4.
+       old word's length and can be dropped, or its bytes are added to the
+       old count.
+     - high, as M4
+     - Stated as the exception in the Length check section. Open in the
+       length-check build, closed with row M4 by the second ECO.
+     - ``+test=tag_alias``, as M4.
    * - E5
      - The ``err_status`` timing was given only at the slice pin, which the
        top's testbench cannot see, and the order of an ``ERR_STATUS`` read
@@ -395,3 +401,171 @@ specifies in every case. These were found:
      - low
      - None: the stage gets back the 150 ps that the frozen design held free.
      - The ECO run record, coverage stage before and after.
+
+Review of the tag clear (second ECO)
+------------------------------------
+
+The tag clear (Interface page, section Coverage tag clear) was reviewed twice
+on the requirements, the specification and the RTL patch alone, by working its
+races and the ordinary cases (back-to-back packets of one message, a packet
+that opens a message, expiry with and without packets, peer init, reset in
+mid-traffic) through them cycle by cycle. The first review read a draft in
+which an expired retirement waited in the re-read slot, wrote the clear and
+committed a cycle later. Its findings (T1 to T9) led to the final rule, in
+which the retirement commits as before, queues the clear and holds issue until
+the clear is written. The second review read the final rule (U1 to U4).
+Neither review found a lost, duplicated or wrong completion or credit in its
+rule, and both found rows M4 and E4 closed by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Draft: a packet of the expired message, judged before the head moved,
+       reads the cleared word while the retirement waits for room, opens a
+       new word and escapes the length check that the specification promises.
+     - medium
+     - The final rule commits at once and holds issue, so every packet judged
+       before the commit reads and writes the word before the clear.
+     - ``+test=clear_late``.
+   * - T2
+     - Draft: the row "a peer init of the same peer cancels the retirement"
+       is wrong when the clear lands just before the init's writes; the
+       message then retires with its completion and credit.
+     - medium
+     - The final rule keeps the retirement's timing, so the Peer
+       initialisation rule stands unchanged, and the row is gone.
+     - ``+test=clear_init``.
+   * - T3
+     - Draft: a clear waiting in the re-read slot held issue, and a
+       descriptor's ack left after 12 cycles under the conditions of the
+       9-cycle figure.
+     - medium
+     - The final rule holds issue too. See U1.
+     - As U1.
+   * - T4
+     - Draft: during a burst of expiries a slice started 0.29 to 0.41
+       descriptors a cycle rather than 0.5 (the reviewer's own model of the
+       issue stage).
+     - medium
+     - The final rule holds all issue while clears are queued. The
+       specification states that a burst of expiries lowers the slice's rate
+       and gives no figure for it.
+     - None. Listed as open in the README.
+   * - T5
+     - Draft: the Peer initialisation rule's bound of 3 cycles no longer held
+       for an expired retirement that waited for its clear.
+     - medium
+     - The final rule keeps the retirement's timing.
+     - ``+test=clear_init``.
+   * - T6
+     - The plan still called row M4 open and low, and had no word on the
+       second ECO's registers, cost or build.
+     - medium
+     - The plan's sections Protocol models and Second ECO.
+     - The documents.
+   * - T7 to T9
+     - Draft wording: the commit "in the cycle after the write", the order of
+       a re-read and a clear, and what a core reset drops.
+     - low
+     - Rewritten with the final rule.
+     - The documents.
+   * - U1
+     - An expired retirement that commits while a descriptor waits at issue
+       delays that descriptor's ack past 11 cycles (12 with a re-read on the
+       bank). During a burst of expiries the slice issues nothing, and once
+       its queue and credits are used the top stops taking its descriptors.
+     - medium
+     - Stated in the specification as an exception to the 9-cycle figure,
+       which the design review reads as the unloaded pipeline latency (row
+       R1). A hold of only the expired message's peer would narrow it, but
+       then the queue needs more entries to stay bounded. Open.
+     - None measures the loaded case. The latency and workload runs have no
+       expiries and still give 9 cycles and 1000 per 1000 cycles.
+   * - U2
+     - The hold and its bounds were given in internal events, and no bound
+       was given for a burst.
+     - medium
+     - The specification gives the hold's start against the head, its bounds
+       for one retirement (5 cycles, 7 with a peer init issued just before),
+       and states that a burst holds until its last clear is written. The
+       bounds come from working the cases through the RTL and from the
+       pipeline model's hold assertion, which has no peer init.
+     - The pipeline model (Protocol models page), and the RTL's assertion
+       that a clear queue never holds more than 7, in every bench run.
+   * - U3
+     - A clear writes the word's other fields with the modify stage's last
+       result. If it is the bank's first access after the reset
+       initialisation, a four-state simulation stores unknown values, and
+       the slot's next message reads unknown covered bytes.
+     - low
+     - None in the RTL: writing zeros would bring the coverage adder's cones
+       into the ECO. Stated in the specification. The hardware is not
+       affected.
+     - None. No bench run is built to meet the case.
+   * - U4
+     - Wording: the 9-cycle figure without its condition, the queue's size
+       against the assertion, and figures given twice.
+     - low
+     - Rewritten.
+     - The documents.
+
+Reading of release 1.0
+----------------------
+
+A reading of release 1.0 and of a clean rebuild of it found these. None
+changes a layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The ECO top's configuration set only timing goals. Its cell and net
+       change goals were taken out at run 010, when the frozen check could
+       not measure them, and were not put back once it could.
+     - low
+     - Goals of at most 0 cells added, removed, resized and moved and 0 nets
+       rerouted, for both ECO tops. ``rsm_top_eco`` is signed off again in
+       the clean run of release 1.1.
+     - The goals check of ``rsm_top_eco`` and ``rsm_top_eco2``.
+   * - L2
+     - The length-check slice's frozen check excepts six synthesised gate
+       names and one repair buffer, which hold for one synthesis result only.
+     - low
+     - Release 1.0 stays as it is, and the integration notes say so. The
+       second ECO names every cell it adds behind ``eco2_`` and leaves the
+       old cones in place, so its only exception is one pattern.
+     - The frozen check of ``rsm_slice_eco2``.
+   * - L3
+     - A clean ``make signoff`` of release 1.0 took 3 h 50 min, against 2 h
+       32 min in run 014, at 472% average CPU. The faster simulator's compile
+       of the patched bench ran 23 minutes on one core.
+     - medium
+     - ``make signoff`` now runs the sign-off command beside the layouts and
+       the own checks, and compiles the four benches side by side. The
+       compile of one bench stays on one core: the bench's test sequence
+       becomes one function of about 500,000 lines, which the generated code
+       cannot split, and the simulator refuses to keep those tasks apart
+       because they use the module's variables.
+     - The wall time of the clean run of release 1.1.
+   * - L4
+     - The slice's reported setup slack (+21.8 ps) is set by ``scan_in``
+       paths into scan-flop SI pins in mode func, and no record gave the
+       slice's worst functional path.
+     - low
+     - The run record of release 1.1 gives the worst functional path of each
+       slice build with its slack.
+     - That record.
+

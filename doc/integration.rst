@@ -238,9 +238,10 @@ the top's 146.7 mW is the whole block. The drops of the two levels add to
 Hand-off views
 --------------
 
-``make views`` builds and collects the views of the frozen design and of the
-ECO into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``, ``rsm_top``,
-``rsm_slice_eco`` or ``rsm_top_eco``. ``make signoff`` ends with it. Every view
+``make views`` builds and collects the views of the frozen design and of both
+ECOs into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``, ``rsm_top``,
+``rsm_slice_eco``, ``rsm_top_eco``, ``rsm_slice_eco2`` or ``rsm_top_eco2``.
+``make signoff`` ends with it. Every view
 is rebuilt from the sources, and none is committed.
 
 ================= ============================================ =========================================
@@ -257,8 +258,9 @@ slice budgets     the check of every slice pin against its     ``budgets.rpt`` (
                   budget on the routed top
 flat timing       both levels linked flat, each mode           ``flat_timing_MODE.rpt`` and
                                                                ``flat_timing_MODE_paths.rpt`` (top)
-ECO database      the routed slice after the ECO, with its     ``final.odb``, ``final.def``,
-                  report                                       ``eco.rpt`` (``rsm_slice_eco``)
+ECO database      the routed slice after each ECO, with its    ``final.odb``, ``final.def``,
+                  report                                       ``eco.rpt`` (``rsm_slice_eco``,
+                                                               ``rsm_slice_eco2``)
 ================= ============================================ =========================================
 
 File names keep the module names, so the ECO's slice files are named
@@ -270,7 +272,7 @@ corner, from constraints without the ports' driving cell, because that cell
 would be counted into every arc. With several corners loaded in one session,
 the fast view would take the slow corner's clock-to-output and hide hold
 misses at the level above; ``make check-views`` holds the least delay of every
-arc in the order fast < typical < slow at all four levels (in run 014 the
+arc in the order fast < typical < slow at all six levels (in run 014 the
 highest fast/slow ratio was 0.654, and the slice's ``cfg_rdata[29]`` had a
 least clock-to-output of 176 ps at FF against 295 ps at SS). It compares one
 point of each arc, not every table entry.
@@ -296,6 +298,50 @@ the signed-off slice. It differs from the frozen design as follows:
 
 The figures of the ECO stage (cells added, nets rerouted, timing of the
 coverage stage before and after) are in its run record.
+
+The length-check slice's frozen check excepts the new registers by their RTL
+names and six removed gates and one repair buffer by the names of one
+synthesis result (``_44155_``, ``hold4020`` and others). Release 1.0 keeps it
+so. A rebuild whose synthesis names those cells differently fails that check
+until the list is renewed.
+
+The tag-clear ECO
+-----------------
+
+The second ECO adds the coverage tag clear of the Interface page, section
+Coverage tag clear, to the length-check slice's routed database. It closes the
+tag alias of the Design review page, rows M4 and E4, in which a message
+completes on bytes it never received.
+
+* Outline, pins, pin order, LEF and port budgets are those of the other two
+  builds, and the top's own layout is again the frozen top's, cell for cell.
+* The slice gains two clear queues of eight entries, 148 registers with their
+  logic, and a hold on descriptor issue. Every cell that the ECO adds,
+  including its repair buffers, ten clock-leaf buffers and fill, is named
+  behind ``eco2_``. The old cones of the changed pins are left in place and
+  unloaded rather than removed, so no cell of the length-check slice moves
+  or goes.
+* An expired retirement holds the slice's descriptor issue for a few cycles,
+  and a burst of expiries holds it until its last clear is written. The ack
+  latency of 9 cycles holds only while no clear is queued or committing.
+
+Which slice to take
+~~~~~~~~~~~~~~~~~~~
+
+Chip integration takes ``rsm_slice_eco2``, in all four instances, with
+``rsm_top_eco2``. The three slice builds differ only inside the slice:
+
+================== ============================ =================================================
+build              function                     notes
+================== ============================ =================================================
+``rsm_slice``      frozen design                tag alias (rows M4 and E4) present
+``rsm_slice_eco``  adds the length check        tag alias present; release 1.0
+``rsm_slice_eco2`` adds the coverage tag clear  tag alias closed; issue held after expiries;
+                                                release 1.1
+================== ============================ =================================================
+
+All three share outline, pins and budgets, and each top build differs from the
+frozen top only in the slice views and GDS that it merges.
 
 What rests on estimates or was not run
 --------------------------------------
