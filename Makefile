@@ -384,7 +384,8 @@ $(addprefix whole-,$(SIGNED_LEVELS)):
 
 # Every level from the sources to GDS, then the sign-off command and the own checks, in lanes side by side:
 # the sign-off runs one level at a time, each once its layout is built; the layouts and then the own checks
-# that read them; and the simulations, which read only the sources, in four lanes of their own. The faster
+# that read them; and the simulations, which read only the sources, in four lanes of their own. The patched
+# copies of both ECOs are made first, since every lane reads them. The faster
 # simulator's compile of the bench runs mostly on one core, because the bench's test sequence becomes one
 # function of about 500,000 lines, so the four benches are compiled side by side. A failing step does not
 # stop the others, and any failure fails the target.
@@ -411,6 +412,7 @@ endef
 signoff: lock
 	rm -rf $(LANES)
 	mkdir -p $(LANES)
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory finish LEVEL=rsm_slice && $(MAKE) --no-print-directory slice-views \
 	  && touch $(LANES)/rsm_slice.built || touch $(LANES)/rsm_slice.failed
 	( for pair in $(BUILD_STEPS); do \

@@ -532,6 +532,22 @@ run                                         what it adds
 ``models,init_reread``                      the model counterexamples, peer init over a waiting re-read
 =========================================== ==========================================================
 
+The second ECO's bench adds directed tests of the tag clear to four of these
+runs: ``clear_reopen`` and ``clear_gap`` (the slot's next message opened by its
+own packet or by the gap rule around the credit of the expired one) join
+``latency``, ``clear_reset`` (a core reset with clears waiting) joins
+``resets``, ``clear_late`` and ``clear_reread`` (a late packet of the expired
+message, and a re-read on the same and the other bank) join ``expire_race``,
+and ``clear_init`` (a peer init of the same and of another peer) joins
+``peer_init,init_base``. Each sweeps its action over the cycles around an
+expiry, checks the outcome at the ports and checks that the ack delay stays
+within the hold that the Interface page allows. ``tag_alias`` drives one slot
+through 8,192 packetless expiries and then a message whose packet does not
+cover its length. It takes about 8.4 million cycles, so it runs only in ``make
+signoff`` (``make tag-alias``), in the faster simulator, where it must pass on
+the second ECO build and fail on the length-check build
+(``make tag-alias-fails``).
+
 The sustained workload measures ``desc_per_kcycle`` (at least 999) and gives
 the activity for power. The latency run measures ``ack_latency_cycles`` (at
 most 11). The reset run takes each reset at its minimum length, from a random
