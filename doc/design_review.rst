@@ -245,7 +245,7 @@ first interface. Each was fixed there, and each counterexample is a case of
    * - M4
      - A slot whose message expires with no packet 8,192 times in a row keeps
        its coverage tag, so the MSN 65,536 later matches it and completes on
-       bytes it never received (about 8.4 million cycles at the shortest
+       bytes it never received (about 4.2 million cycles at the shortest
        timeout). The host then sees a completion without its payload.
      - high (first rated low, by its rarity)
      - Open in the frozen and length-check builds. The second ECO clears the

@@ -320,7 +320,8 @@ completes on bytes it never received.
   including its repair buffers, ten clock-leaf buffers and fill, is named
   behind ``eco2_``. The old cones of the changed pins are left in place and
   unloaded rather than removed, so no cell of the length-check slice moves
-  or goes.
+  or goes. The new registers join the nearest chains, which grow from 742 or
+  743 flops to 760 or 761 in each slice (run 015).
 * An expired retirement holds the slice's descriptor issue for a few cycles,
   and a burst of expiries holds it until its last clear is written. The ack
   latency of 9 cycles holds only while no clear is queued or committing.

@@ -475,7 +475,7 @@ Findings
   slot writes it again, and a message that expires with no packet writes
   nothing. After 8192 such expiries in a row in one slot (65536 MSNs) the old
   word matches the new MSN, and the new message completes on bytes it never
-  received. It takes about 8.4 million cycles with the shortest timeout, so
+  received. It takes about 4.2 million cycles with the shortest timeout, so
   it is a weakness rather than a likely fault. The second ECO build closes
   it. Every expired retirement queues a write of a tag that matches no MSN
   into its word, and issue is held until the write is done. With that write
@@ -565,8 +565,9 @@ that they must appear on ``re_tx`` and ``cmp``.
   the gap rule, gets no packet and expires. After 8192 rounds MSN 65536 (0)
   gets one packet of 64 of 128 bytes (PSN 57345, offset 64) and must not
   complete. The frozen and length-check builds complete it with 128 bytes.
-  The second ECO build must not. It takes about 8.4 million cycles and is
-  not part of the short bench run.
+  The second ECO build must not. The bench's ``tag_alias`` test drives it in
+  about 4.2 million cycles, one sweep of 512 cycles a round, and is not part
+  of the short bench run.
 
 Issue in the commit cycle (``pipeline_issue_on_commit``, not yet a bench case)
   The model's trace, in the design's numbers, with ``TIMEOUT`` = 1 and

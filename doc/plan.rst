@@ -502,7 +502,7 @@ A fourth finding was first rated low and left open. A coverage word whose
 slot expires without a packet 8,192 times in a row keeps its tag, so the MSN
 65,536 later matches it and completes on bytes it never received, which is
 silent data corruption at the host. At the shortest timeout that takes about
-8.4 million cycles. The frozen and length-check builds keep it. The second ECO
+4.2 million cycles, one sweep of 512 cycles for each expiry. The frozen and length-check builds keep it. The second ECO
 closes it (section ECO).
 
 The pipeline model found no fault in the planned pipeline. It shows that a
@@ -543,7 +543,7 @@ and ``clear_init`` (a peer init of the same and of another peer) joins
 expiry, checks the outcome at the ports and checks that the ack delay stays
 within the hold that the Interface page allows. ``tag_alias`` drives one slot
 through 8,192 packetless expiries and then a message whose packet does not
-cover its length. It takes about 8.4 million cycles, so it runs only in ``make
+cover its length. It takes about 4.2 million cycles, so it runs only in ``make
 signoff`` (``make tag-alias``), in the faster simulator, where it must pass on
 the second ECO build and fail on the length-check build
 (``make tag-alias-fails``).
@@ -564,15 +564,15 @@ below was not proved by a tool:
 =============== ====================================================== ==========================================================
 level           mutant                                                 why no test catches it
 =============== ====================================================== ==========================================================
-slice, ECO      reset value of ``u_ack.init_ahead_q`` changed          the counter is read only while ``init_window_q`` is set,
+slice, ECOs     reset value of ``u_ack.init_ahead_q`` changed          the counter is read only while ``init_window_q`` is set,
                                                                        and is overwritten in the cycle that sets it
-slice, ECO      ack clock-gate enable held at 1                        the slice's ``ack_data`` changes only while ``ack_valid``
+slice, ECOs     ack clock-gate enable held at 1                        the slice's ``ack_data`` changes only while ``ack_valid``
                                                                        is low, which the top never captures and the Interface
                                                                        does not specify
 top, ECO top    held retirement cancelled by an init of any peer of    the message stays complete and is granted again, so no
                 the slice                                              peer loses or reorders a message; the Interface bounds
                                                                        the retirement wait only without peer inits
-ECO top         one coverage bank's MSN bit inverted on packet reads,  the words of two slots swap places consistently, and the
+ECO tops        one coverage bank's MSN bit inverted on packet reads,  the words of two slots swap places consistently, and the
                 writes and re-reads                                    init writes cover all four words of a peer
 =============== ====================================================== ==========================================================
 

@@ -26,3 +26,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 014,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean rebuild; SIGNOFF PASS; --release PASS
 014,rsm_slice_eco,signoff,19.6,0,10.3,0,0,4684.4,53.28,29396,ECO rebuilt on the clean slice; SIGNOFF PASS; --release PASS
 014,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen check from the frozen top's routed database; SIGNOFF PASS; --release PASS
+015,rsm_slice,signoff,21.8,0,10.3,0,0,4636.1,52.95,29073,clean rebuild; DEF as run 014; --release PASS
+015,rsm_top,signoff,99.3,0,9.6,0,0,2952.4,,16475,clean rebuild; DEF as run 014; --release PASS
+015,rsm_slice_eco,signoff,19.6,0,10.3,0,0,4684.4,53.28,29396,clean rebuild; DEF as run 014; --release PASS
+015,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,change goals of 0 put back; --release PASS
+015,rsm_slice_eco2,signoff,21.4,0,8.7,0,0,4828.5,54.24,30496,tag-clear ECO on the length-check slice; --release PASS
+015,rsm_top_eco2,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen top with the tag-clear slice; --release PASS
