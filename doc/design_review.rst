@@ -415,7 +415,9 @@ committed a cycle later. Its findings (T1 to T9) led to the final rule, in
 which the retirement commits as before, queues the clear and holds issue until
 the clear is written. The second review read the final rule (U1 to U4).
 Neither review found a lost, duplicated or wrong completion or credit in its
-rule, and both found rows M4 and E4 closed by it.
+rule, and both found rows M4 and E4 closed by it. Every bench test named in
+these rows passed on the second ECO build in run 015, in both simulators, and
+``tag_alias`` failed there on the length-check build as it must.
 
 .. list-table::
    :header-rows: 1
