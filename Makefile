@@ -11,6 +11,7 @@ ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
+ECO3_DIR = $(BUILD)/eco3
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
@@ -248,7 +249,7 @@ BENCH_INC := $(call json,$(DESIGN_rsm_top),['bench']['inc'])
 MACRO_MODELS = $(wildcard macros/*.sv)
 PERIOD_NS = 0.96
 
-# ECO=1 runs the bench of the length-check copy, ECO=2 that of the second ECO's copy.
+# ECO=1 runs the bench of the length-check copy, ECO=2 that of the second ECO's copy, ECO=3 that of the third.
 ECO ?= 0
 ifeq ($(ECO),1)
 SIM_DIR = $(BUILD)/sim_eco
@@ -260,6 +261,11 @@ SIM_DIR = $(BUILD)/sim_eco2
 SIM_DESIGN = $(BUILD)/eco2/design.json
 SIM_PREFIX = $(BUILD)/eco2/src/
 SIM_PATCHED = $(BUILD)/eco2/patched
+else ifeq ($(ECO),3)
+SIM_DIR = $(BUILD)/sim_eco3
+SIM_DESIGN = $(BUILD)/eco3/design.json
+SIM_PREFIX = $(BUILD)/eco3/src/
+SIM_PATCHED = $(BUILD)/eco3/patched
 else
 SIM_DIR = $(BUILD)/sim
 SIM_DESIGN = $(DESIGN_rsm_top)
@@ -709,6 +715,7 @@ tag-alias-fails: $(ALIAS_DIR)/verilator/bench
 # ECO's copy takes the length check's patches and then its own.
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO2_PATCHES = $(ECO_PATCHES) eco/rtl2.patch $(wildcard eco/tb2.patch)
+ECO3_PATCHES = $(ECO2_PATCHES) eco/rtl3.patch $(wildcard eco/tb3.patch)
 ECO_COPIED = rtl tb macros constraints design.json designs
 
 # $(call patched_rules,FOLDER,PATCHES)
@@ -733,9 +740,10 @@ $(1)/design.json $(1)/rsm_slice.json: $(1)/patched
 endef
 $(eval $(call patched_rules,$(ECO_DIR),$(ECO_PATCHES)))
 $(eval $(call patched_rules,$(ECO2_DIR),$(ECO2_PATCHES)))
+$(eval $(call patched_rules,$(ECO3_DIR),$(ECO3_PATCHES)))
 
 .PHONY: eco-src
-eco-src: $(ECO_DIR)/patched $(ECO2_DIR)/patched
+eco-src: $(ECO_DIR)/patched $(ECO2_DIR)/patched $(ECO3_DIR)/patched
 
 # Each ECO's slice is synthesised from its patched copy, with that copy's constraints.
 RTL_rsm_slice_eco = $(addprefix $(ECO_SRC)/,$(RTL_rsm_slice))
