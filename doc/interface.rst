@@ -304,9 +304,10 @@ The peer of the slice's latest completion may retire ahead of its turn, but
 not in two grants in a row. Once the head message of a peer is complete, its
 slice retires at most 400 messages of other peers before it, provided no peer
 of the slice is initialised meanwhile. Two rounds of 64 grants make up 128 of
-them, and the rest covers messages already on their way and up to four
-messages of each other peer that can pass one waiting in the second re-read
-slot.
+them, 20 cover messages already on their way, and the other 252 are up to four
+messages of each of the 63 other peers that can pass one waiting in the second
+re-read slot. This bound applies to the frozen build and the first two ECO
+builds. The third ECO build has a tighter one (section Re-read slot turn).
 
 Loss detection
 ~~~~~~~~~~~~~~
@@ -480,6 +481,66 @@ The clear meets other requests as follows:
 * **Retirement re-read.** A re-read goes first, and the clear takes the next
   idle cycle of the bank. The re-read's wait is unchanged.
 
+Re-read slot turn (third ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third ECO build of the slice (``rsm_slice_eco3``, and ``rsm_top_eco3``
+with it) changes the order in which the two re-read slots of the retirement
+commit. It has the length check and the tag clear as well. The earlier builds
+do not have it.
+
+A granted message whose length is not in the latest completion record moves
+to the re-read slot of its coverage bank, reads its word there and commits in
+the cycle that the data arrives. In the earlier builds slot 0 commits first
+whenever both slots have their data, so a message waiting in slot 1 can be
+passed by every message that goes through slot 0 meanwhile (Design review
+page, row C4).
+
+The third ECO build keeps a turn bit (``turn_q``, reset 0):
+
+* When both slots have their data, slot 0 may commit only while the turn is
+  0, and otherwise slot 1 commits.
+* A commit of slot 0 sets the turn to 1, and a commit of slot 1 sets it to 0.
+  Nothing else changes it.
+* A slot that alone has its data commits whatever the turn.
+* The held message commits only when neither slot has its data, as before.
+
+A message waiting with its data in either slot is therefore passed at most
+once by the other slot, and never by the held message. Once the head message
+of a peer is complete, its slice retires at most 149 messages of other peers
+before it, provided no peer of the slice is initialised meanwhile. This is the
+sum of section Retirement with the 252 passes through the other slot cut to
+one: 128 for two rounds of grants, 20 for messages already on their way and 1.
+The bound comes from working the cases through the RTL, not from a model run.
+
+The fix is made in metal from spare cells. It costs one register and one gate
+on the grant path, which masks the ready of slot 0 with the turn and the data
+of slot 1.
+
+The turn only chooses which of two slots with their data commits. A retirement still
+commits in every cycle in which a slot has its data, or the held message is
+ready, and the FIFO and credits have room. The descriptor path, the issue
+bubble of a waiting re-read and the tag clear's hold follow the same rules as
+in the second ECO build. The throughput and ack latency of section Throughput
+and latency therefore hold for this build too. We read this from the RTL,
+not from a run of this build.
+
+The turn meets other requests as follows:
+
+* **Peer init.** An init of a slot's peer cancels the slot, which from then
+  on counts as having no data, and the turn stays where it is. A commit that
+  waits one cycle while an init reaches the window is the one that the turn
+  picked, and the turn moves only when it commits. The bound above, like that
+  of section Retirement, holds only without peer inits.
+* **Reset.** A core reset sets the turn to 0 and empties both slots, so the
+  first time that both slots have their data slot 0 goes first.
+* **Expired head.** An expired head commits from the held register and never
+  uses a slot, so it neither moves nor waits for the turn. Its commit, its tag
+  clear and the issue hold are those of section Coverage tag clear.
+* **Latest completion.** The grant is unchanged, including the rule that lets
+  the peer of the latest completion go ahead. A message whose length is in
+  that record also commits from the held register.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -521,6 +582,12 @@ Where requests meet
    * - tag clear and a re-read, a peer init or the reset initialisation on one
        bank
      - the clear waits for the other access; a core reset empties the queues
+   * - both re-read slots with their data in one cycle
+     - the earlier builds commit slot 0. The third ECO build commits the slot
+       that did not commit last, so a slot with its data waits for at most
+       one commit of the other (section Re-read slot turn)
+   * - peer init of the peer in a re-read slot (third ECO)
+     - the slot is cancelled and the turn does not move
    * - AXI read of a counter and its update in one cycle
      - the read returns the value before or after the update (order free)
    * - AXI write and read pending together
@@ -541,8 +608,9 @@ slices. A slice starts one descriptor every other cycle. The packet ack of a
 descriptor accepted with its slice queue empty and no other ack competing is
 on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
 11), provided the block holds an engine credit. A retirement re-read that
-waits, and in the second ECO build a tag clear, can hold issue and delay it
-(section Coverage tag clear).
+waits, and in the second and third ECO builds a tag clear, can hold issue and
+delay it (section Coverage tag clear). The slot turn of the third ECO build
+changes neither figure (section Re-read slot turn).
 
 Credits
 ~~~~~~~

@@ -192,7 +192,9 @@ lengths other than two packets. The second peer never retires, so one re-read
 slot is in use at a time, the order of two slots on different banks is not
 checked, and a queued clear never meets a pending re-read (a probe assertion
 for that case did not fail), so the rule that the re-read goes first is not
-exercised.
+exercised. The model has a single re-read path and never chooses between two
+slots with their data, so the slot turn of the third ECO build (Interface
+page, section Re-read slot turn) is not modelled.
 
 What the models decide
 ----------------------
