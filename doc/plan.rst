@@ -632,6 +632,102 @@ The ECO is built by the same stage as the first one, started from the
 length-check slice's routed database. Every cell that it adds is named behind
 ``eco2_``. Its figures are in its run record.
 
+Third ECO: re-read slot turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third ECO on the tag-clear slice closes review row C4 with a registered turn
+between the two re-read slots (Interface page, section Re-read slot turn), and
+is made in the metal layers alone, from the base's spare cells. It adds one
+register and changes only which of two filled slots commits, so the patch is
+small and sits beside the retirement arbiter.
+
+The changed logic is written by hand in the spare cell types (the turn
+register and 20 gates) against signals of the tag-clear design: both slots'
+ready and free terms, their commits, the slot 1 select, ``room`` and the
+reset. A netlist of the tag-clear design with those signals brought out as
+ports gives each signal's function under 4,096 random assignments of every
+register, macro output and input. The routed netlist's net with the same
+function is the patch's input, and the loads of each replaced signal's net
+move to the patch's output, except a load that the simulation shows must keep
+the old function (synthesis shares such nets with unchanged logic). The
+patched routed netlist must then give every register input and output the
+function that the patched design's own netlist gives it, before the layout
+stage runs.
+
+The stage wires each patch cell into the free spare of its type nearest to the
+replaced nets' drivers, frees the spare's tie inputs, joins the used spare flop
+to the nearest clock leaf and scan link, and reroutes only the nets whose pins
+changed. It adds, removes, moves and resizes no cell and leaves the fill in
+place.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells in their base layers, so that a
+later logic fix can be made in the metal layers alone. The mix follows what the
+two ECOs so far added and what a small fix needs:
+
+* the length check added 322 cells, 49 of them flops, mostly XOR, INV, NOR,
+  AND and AO32 gates;
+* the tag clear added 1,083 cells, 148 of them flops, mostly INV, AO32, XOR,
+  NOR and AND gates and buffers;
+* a fix of one or two registers, such as the slot turn below, needs one flop
+  and ten to twenty two-input gates.
+
+A group is one tie cell and 14 spare cells, all RVT:
+
+====================== ======= ===============================================
+cell                   count   use
+====================== ======= ===============================================
+``SDFHx1``             2       a register, joined to a chain and a clock leaf
+``INVx1``              3       polarity
+``BUFx2``              1       a buffer or a delay
+``NAND2x1``            2       AND and OR terms
+``NOR2x1``             2       AND and OR terms
+``AOI21x1``            1       AND-OR in one stage
+``OAI21x1``            1       OR-AND in one stage
+``XOR2x2``             1       compare and parity
+``AO22x1``             1       a two-way multiplexer with an inverter
+``TIELOx1``            1       ties every input of the group low
+====================== ======= ===============================================
+
+The group is 6.87 um long in one row, 1.85 um2. The placement stage inserts
+the groups after setup repair, lays each out along the nearest row and
+legalises them with the rest. Groups go on a grid over the logic (22 um in the
+slice, 30 um at the top), kept 3 um clear of the macros' edges (the halo is
+2 um) and 6 um clear of the core edges and their pins. The slice gets four more
+groups among the cells of each of ``u_coverage``, ``u_retire`` and
+``u_window``, where both ECOs landed and where review rows C4 and U1 point. A
+logic cell still more than four fifths of the reach from every group gets a
+group of its own. The stage finds the groups again by name (``spare_<group>_``)
+and fails if a logic cell lies farther than the reach from every group's
+centre.
+
+===================== ======= ======= =========== ============ =============
+level                 groups  cells   area (um2)  share of     reach (um)
+                                                  cell area    limit / built
+===================== ======= ======= =========== ============ =============
+``rsm_slice``         38      570     70.5        1.5%         24 / 23.3
+``rsm_top`` own       23      345     42.6        1.4%         36 / 33.2
+===================== ======= ======= =========== ============ =============
+
+Every spare is marked dont_touch, so that repair neither sizes it nor splits
+its tie net, and its outputs are left open. The spare flops' clocks are tied
+too. Hung on the clock net, the slice's 76 spare flops raised its insertion
+delay by about 50 ps, which moved the top's skew, so a metal-only fix joins a
+used spare flop to the nearest leaf that the clock port drives through buffers
+alone, with its scan enable and a link of the nearest chain. That leaf gains
+one sink. The spare flops are on no chain until then.
+
+The own checks treat the spares as follows:
+
+* scan shift counts a spare flop only once its scan enable has left the tie
+  net, since only then is it on a chain;
+* the floorplan check holds every unused spare (outputs driving nothing) on
+  tie nets, leaves unused spare flops out of the chain coverage and asks for
+  at least 30 groups in the slice and 15 at the top;
+* placement and targets count spares as ordinary cells.
+
 Size
 ----
 

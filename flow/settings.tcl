@@ -326,3 +326,27 @@ proc scan_enable_tree {} {
   }
   dict create loads $loads buffers $buffers depth $depth largest_fanout $fanout
 }
+
+# SPARE CELLS
+# One group of spare cells is a tie cell and the mix below, all RVT. The groups lie on a grid over the logic,
+# and more are added among the cells of the modules named, in that number. Every standard cell must lie within
+# spare_reach um of a group's centre.
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch(rsm_slice) 22.0
+set spare_pitch(rsm_top) 30.0
+set spare_extra(rsm_slice) {u_coverage 4 u_retire 4 u_window 4}
+set spare_extra(rsm_top) {}
+set spare_edge_gap 6.0
+set spare_reach(rsm_slice) 24.0
+set spare_reach(rsm_top) 36.0

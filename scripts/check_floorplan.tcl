@@ -661,13 +661,61 @@ if {$level eq "rsm_top"} {
   }
 }
 
+# SPARE CELLS
+# A spare cell (named spare_*) whose outputs drive nothing is unused: every input must sit on a tie cell's net,
+# and a spare flop is then on no chain. A used spare is ordinary logic and is checked as such. The groups'
+# count and reach are the plan's.
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [master_of [$iterm getInst]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set unused_spares {}
+set spare_groups {}
+set spare_faults 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+  dict set spare_groups $group 1
+  if {[string match TIE* [master_of $inst]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set used 1
+    }
+  }
+  if {$used} continue
+  dict set unused_spares [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tied [$iterm getNet]]} {
+      incr spare_faults
+      if {$spare_faults <= 5} {
+        fail spares "unused spare [$inst getName] has its [[$iterm getMTerm] getName] off a tie cell"
+      }
+    }
+  }
+}
+set least_groups(rsm_slice) 30
+set least_groups(rsm_top) 15
+if {[dict size $spare_groups] < $least_groups($level)} {
+  fail spares "[dict size $spare_groups] spare groups, the plan asks for at least $least_groups($level)"
+} elseif {!$spare_faults} {
+  pass spares "[dict size $spare_groups] groups, [dict size $unused_spares] unused spares all tied"
+}
+
 # CHAIN COVERAGE
 # Every scan flop is in one chain, the chains differ by one flop at most, and only the asynchronously
-# cleared first stages of the reset synchronisers are flops without scan.
+# cleared first stages of the reset synchronisers are flops without scan. Unused spare flops are on no chain.
 set scan_flops 0
 set unchained {}
 foreach inst [$block getInsts] {
   set cell [master_of $inst]
+  if {[dict exists $unused_spares [$inst getName]]} continue
   if {[string match SDF* $cell]} {
     incr scan_flops
     if {![dict exists $visited [$inst getName]]} {

@@ -9,7 +9,12 @@ KEY_BITS = 256
 CELL = re.compile(r"^\s*(\w+)\s+(\S+)\s*\(", re.M)
 
 
+SPARE_ENABLE = re.compile(r"^\s*SDF\w+\s+(spare_\d+_\w+)\s*\([^;]*?\.SE\((spare_\d+_low)\)", re.M | re.S)
+
+
 def count_cells(netlist):
+    """Scan flops and slices. A spare flop whose scan enable is still on its group's tie net is unused and on
+    no chain, so it is left out; once an ECO has used it, it is on a chain and counts."""
     try:
         text = open(netlist).read()
     except OSError as error:
@@ -21,6 +26,7 @@ def count_cells(netlist):
             flops += 1
         elif cell == "rsm_slice":
             slices += 1
+    flops -= len(SPARE_ENABLE.findall(text))
     return flops, slices
 
 

@@ -26,4 +26,13 @@ set victim [$block findInst [lindex [lsearch -all -inline -not -exact $flops ""]
 [$victim findITerm SI] disconnect
 puts "cut [$victim getName] out of its chain"
 
+# SPARE OFF ITS TIE
+# An unused spare gate reads a functional net.
+set spare [$block findInst spare_0_nand2x1_0]
+set input [$spare findITerm A]
+$spare setDoNotTouch 0
+$input disconnect
+$input connect [[$victim findITerm QN] getNet]
+puts "tied [$spare getName]/A to [[[$victim findITerm QN] getNet] getName]"
+
 write_db $::env(BAD_DB)
