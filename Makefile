@@ -6,12 +6,14 @@ SHELL = /bin/bash
 BUILD ?= build
 LEVEL ?= rsm_slice
 LEVELS = rsm_slice rsm_top
-SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2
+SIGNED_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2 rsm_slice_eco3 rsm_top_eco3
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 ECO3_DIR = $(BUILD)/eco3
+ECO3_SRC = $(ECO3_DIR)/src
+PROBE3_DIR = $(BUILD)/probe3
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
@@ -149,6 +151,10 @@ HANDOFF_rsm_slice_eco2 = $(addprefix $(BUILD)/rsm_slice_eco2/,$(call VIEW_FILES,
   $(ECO2_SRC)/constraints/rsm_slice.func.sdc $(ECO2_SRC)/constraints/rsm_slice.shift.sdc
 HANDOFF_rsm_top_eco2 = $(addprefix $(BUILD)/rsm_top_eco2/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
   flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
+HANDOFF_rsm_slice_eco3 = $(addprefix $(BUILD)/rsm_slice_eco3/,$(call VIEW_FILES,rsm_slice) final.odb final.def eco.rpt \
+  metal_patch.txt) $(ECO3_SRC)/constraints/rsm_slice.func.sdc $(ECO3_SRC)/constraints/rsm_slice.shift.sdc
+HANDOFF_rsm_top_eco3 = $(addprefix $(BUILD)/rsm_top_eco3/,$(call VIEW_FILES,rsm_top) flat_timing_func.rpt flat_timing_shift.rpt \
+  flat_timing_func_paths.rpt flat_timing_shift_paths.rpt) constraints/rsm_top.func.sdc constraints/rsm_top.shift.sdc
 
 VIEW_LEVELS ?= $(SIGNED_LEVELS)
 
@@ -171,6 +177,10 @@ $(BUILD)/rsm_top_eco/flat_timing_func.rpt $(BUILD)/rsm_top_eco/flat_timing_shift
 $(BUILD)/rsm_top_eco2/flat_timing_func.rpt $(BUILD)/rsm_top_eco2/flat_timing_shift.rpt $(BUILD)/rsm_top_eco2/flat_timing_func_paths.rpt \
   $(BUILD)/rsm_top_eco2/flat_timing_shift_paths.rpt &:
 	$(MAKE) --no-print-directory flat-timing-eco2
+
+$(BUILD)/rsm_top_eco3/flat_timing_func.rpt $(BUILD)/rsm_top_eco3/flat_timing_shift.rpt $(BUILD)/rsm_top_eco3/flat_timing_func_paths.rpt \
+  $(BUILD)/rsm_top_eco3/flat_timing_shift_paths.rpt &:
+	$(MAKE) --no-print-directory flat-timing-eco3
 
 $(BUILD)/rsm_top/budgets.rpt:
 	$(MAKE) --no-print-directory check-budgets
@@ -221,7 +231,8 @@ CHECK_FLOORPLAN_LOG ?= check_floorplan
 check-floorplan: $(CHECK_FLOORPLAN_DB)
 	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,$(CHECK_FLOORPLAN_LOG),STAGE_DB=$<)
 
-# Bad slice: the bitmap unmirrored, ack_valid moved to the east end, one flop cut out of its chain.
+# Bad slice: the bitmap unmirrored, ack_valid moved to the east end, one flop cut out of its chain, and an
+# unused spare gate reading a functional net.
 FLOORPLAN_BAD = $(CHECK_DIR)/bad/floorplan
 check-floorplan-fails: $(BUILD)/rsm_slice/$(DB_place).odb
 	mkdir -p $(FLOORPLAN_BAD)
@@ -231,6 +242,7 @@ check-floorplan-fails: $(BUILD)/rsm_slice/$(DB_place).odb
 	grep "FAIL macros: bitmap" $(PLACE_BAD_LOGS)/bad_floorplan.log
 	grep "FAIL pins: ack_data starts west" $(PLACE_BAD_LOGS)/bad_floorplan.log
 	grep "FAIL chains: chain" $(PLACE_BAD_LOGS)/bad_floorplan.log
+	grep "FAIL spares: unused spare" $(PLACE_BAD_LOGS)/bad_floorplan.log
 
 # EQUIVALENCE
 # The last placed netlist against the RTL, in functional mode.
@@ -341,13 +353,15 @@ SIGNOFF = signoff run -j $(THREADS)
 # The early run of a placed level reads its stitched global placement; a level that is not placed yet, its netlist.
 # The ECO slice is judged on its resynthesised netlist, and the ECO top on the frozen top's netlist with the
 # patched design files.
-EARLY_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2
+EARLY_LEVELS = $(LEVELS) rsm_slice_eco rsm_top_eco rsm_slice_eco2 rsm_top_eco2 rsm_slice_eco3 rsm_top_eco3
 EARLY_rsm_slice ?= $(BUILD)/rsm_slice/$(DB_scan_stitch).def
 EARLY_rsm_top ?= $(BUILD)/rsm_top/synth.v
 EARLY_rsm_slice_eco ?= $(BUILD)/rsm_slice_eco/synth.v
 EARLY_rsm_top_eco ?= $(BUILD)/rsm_top/synth.v
 EARLY_rsm_slice_eco2 ?= $(BUILD)/rsm_slice_eco2/synth.v
 EARLY_rsm_top_eco2 ?= $(BUILD)/rsm_top/synth.v
+EARLY_rsm_slice_eco3 ?= $(BUILD)/rsm_slice_eco3/synth.v
+EARLY_rsm_top_eco3 ?= $(BUILD)/rsm_top/synth.v
 
 .PHONY: early $(addprefix early-,$(EARLY_LEVELS))
 early: $(addprefix early-,$(EARLY_LEVELS))
@@ -355,6 +369,7 @@ early: $(addprefix early-,$(EARLY_LEVELS))
 $(foreach level,$(EARLY_LEVELS),$(eval early-$(level): $$(EARLY_$(level))))
 early-rsm_slice_eco early-rsm_top_eco: $(ECO_DIR)/patched
 early-rsm_slice_eco2 early-rsm_top_eco2: $(ECO2_DIR)/patched
+early-rsm_slice_eco3 early-rsm_top_eco3: $(ECO3_DIR)/patched
 $(addprefix early-,$(EARLY_LEVELS)):
 	$(SIGNOFF) signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/$(@:early-%=%).early
 
@@ -370,10 +385,13 @@ signoff-checks: $(addprefix signoff-checks-,$(LEVELS))
 $(addprefix signoff-checks-,$(LEVELS)):
 	$(SIGNOFF) signoff/$(@:signoff-checks-%=%).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/$(@:signoff-checks-%=%).ci
 
-# The second ECO's bench, whose short tests cover the tag clear's meetings
-.PHONY: bench-rsm_slice_eco2
+# The second and third ECOs' benches, whose short tests cover the tag clear's meetings and the slot turn
+.PHONY: bench-rsm_slice_eco2 bench-rsm_slice_eco3
 bench-rsm_slice_eco2: $(ECO2_DIR)/patched
 	$(SIGNOFF) signoff/rsm_slice_eco2.toml --only bench --out $(BUILD)/signoff/rsm_slice_eco2.ci
+
+bench-rsm_slice_eco3: $(ECO3_DIR)/patched
+	$(SIGNOFF) signoff/rsm_slice_eco3.toml --only bench --out $(BUILD)/signoff/rsm_slice_eco3.ci
 
 # Flat timing of the top with both levels' netlists and parasitics, in each mode
 .PHONY: flat-timing
@@ -396,10 +414,11 @@ $(addprefix whole-,$(SIGNED_LEVELS)):
 # function of about 500,000 lines, so the four benches are compiled side by side. A failing step does not
 # stop the others, and any failure fails the target.
 LANES = $(BUILD)/lanes
-BUILD_STEPS = rsm_top:top-layout rsm_slice_eco:eco rsm_top_eco:eco-top rsm_slice_eco2:eco2 rsm_top_eco2:eco2-top
+BUILD_STEPS = rsm_top:top-layout rsm_slice_eco:eco rsm_top_eco:eco-top rsm_slice_eco2:eco2 rsm_top_eco2:eco2-top \
+  rsm_slice_eco3:eco3 rsm_top_eco3:eco3-top
 CHECK_STEPS = 'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=finish' 'equivalence LEVEL=rsm_top EQ_STAGE=finish' \
-  flat-timing check-scan-shift check-xprop check-targets check-budgets eco-checks eco2-checks views check-views
+  flat-timing check-scan-shift check-xprop check-targets check-budgets eco-checks eco2-checks eco3-checks views check-views
 SIM_LANES = sims1 sims2 sims3 sims4
 SIM_STEPS_sims1 = sim
 SIM_STEPS_sims2 = 'sim ECO=1'
@@ -591,7 +610,7 @@ check-budgets-fails:
 # $(call view_libs,LEVEL,FOLDER)
 view_libs = $(foreach corner,fast typical slow,--view $(corner)=$(2)/$(1).$(corner).lib)
 VIEW_CHECKS = rsm_slice:$(BUILD)/rsm_slice rsm_top:$(BUILD)/rsm_top rsm_slice:$(BUILD)/rsm_slice_eco rsm_top:$(BUILD)/rsm_top_eco \
-  rsm_slice:$(BUILD)/rsm_slice_eco2 rsm_top:$(BUILD)/rsm_top_eco2
+  rsm_slice:$(BUILD)/rsm_slice_eco2 rsm_top:$(BUILD)/rsm_top_eco2 rsm_slice:$(BUILD)/rsm_slice_eco3 rsm_top:$(BUILD)/rsm_top_eco3
 VIEWS_CHECK_OUT ?= $(CHECK_DIR)/views.rpt
 
 .PHONY: check-views check-views-fails
@@ -677,6 +696,23 @@ eco2-checks:
 	$(MAKE) --no-print-directory flat-timing-eco2 || status=1; \
 	exit $$status
 
+# The metal-only ECO: the top and slice scan chains and four-state outputs, and flat timing.
+.PHONY: eco3-checks
+eco3-checks:
+	status=0; \
+	$(MAKE) --no-print-directory check-eco-top ECO_TOP_DIR=$(BUILD)/rsm_top_eco3 || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(BUILD)/rsm_slice_eco3/rsm_slice.v \
+	  SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_slice_eco3.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=rsm_top SCAN_NETLIST=$(BUILD)/rsm_top_eco3/rsm_top.v \
+	  SCAN_SLICE_NETLIST=$(BUILD)/rsm_slice_eco3/rsm_slice.v SCAN_LOG=$(CHECK_DIR)/scan_shift_rsm_top_eco3.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_slice XPROP_VIEW=final FINAL_NETLIST_rsm_slice=$(BUILD)/rsm_slice_eco3/rsm_slice.v \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_slice_eco3_final.log || status=1; \
+	$(MAKE) --no-print-directory xprop LEVEL=rsm_top XPROP_VIEW=final \
+	  FINAL_NETLIST_rsm_top="$(BUILD)/rsm_slice_eco3/rsm_slice.v $(BUILD)/rsm_top_eco3/rsm_top.v" \
+	  XPROP_LOG=$(CHECK_DIR)/xprop_rsm_top_eco3_final.log || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco3 || status=1; \
+	exit $$status
+
 # TAG ALIAS
 # The long test of the coverage tag alias (Design review, row M4) runs in the faster simulator only. On the
 # second ECO's build it must pass. Its bad case is the length-check build under the same bench, which must
@@ -716,6 +752,7 @@ tag-alias-fails: $(ALIAS_DIR)/verilator/bench
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO2_PATCHES = $(ECO_PATCHES) eco/rtl2.patch $(wildcard eco/tb2.patch)
 ECO3_PATCHES = $(ECO2_PATCHES) eco/rtl3.patch $(wildcard eco/tb3.patch)
+PROBE3_PATCHES = $(ECO2_PATCHES) eco/probe3.patch
 ECO_COPIED = rtl tb macros constraints design.json designs
 
 # $(call patched_rules,FOLDER,PATCHES)
@@ -741,6 +778,7 @@ endef
 $(eval $(call patched_rules,$(ECO_DIR),$(ECO_PATCHES)))
 $(eval $(call patched_rules,$(ECO2_DIR),$(ECO2_PATCHES)))
 $(eval $(call patched_rules,$(ECO3_DIR),$(ECO3_PATCHES)))
+$(eval $(call patched_rules,$(PROBE3_DIR),$(PROBE3_PATCHES)))
 
 .PHONY: eco-src
 eco-src: $(ECO_DIR)/patched $(ECO2_DIR)/patched $(ECO3_DIR)/patched
@@ -759,6 +797,22 @@ SDC_rsm_slice_eco2 = $(ECO2_SRC)/constraints/rsm_slice.func.sdc
 MACRO_LIBS_rsm_slice_eco2 = $(MACRO_LIBS_rsm_slice)
 PATCHED_rsm_slice_eco2 = $(ECO2_DIR)/patched
 $(eval $(call synth_rules,rsm_slice_eco2))
+
+RTL_rsm_slice_eco3 = $(addprefix $(ECO3_SRC)/,$(RTL_rsm_slice))
+TOP_rsm_slice_eco3 = rsm_slice
+SDC_rsm_slice_eco3 = $(ECO3_SRC)/constraints/rsm_slice.func.sdc
+MACRO_LIBS_rsm_slice_eco3 = $(MACRO_LIBS_rsm_slice)
+PATCHED_rsm_slice_eco3 = $(ECO3_DIR)/patched
+$(eval $(call synth_rules,rsm_slice_eco3))
+
+# The metal-only ECO finds its nets by function in a netlist of the tag-clear design with the signals that
+# the patch reads brought out as ports.
+RTL_rsm_slice_probe3 = $(addprefix $(PROBE3_DIR)/src/,$(RTL_rsm_slice))
+TOP_rsm_slice_probe3 = rsm_slice
+SDC_rsm_slice_probe3 = $(PROBE3_DIR)/src/constraints/rsm_slice.func.sdc
+MACRO_LIBS_rsm_slice_probe3 = $(MACRO_LIBS_rsm_slice)
+PATCHED_rsm_slice_probe3 = $(PROBE3_DIR)/patched
+$(eval $(call synth_rules,rsm_slice_probe3))
 
 include eco/eco.mk
 
@@ -787,13 +841,19 @@ $(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco,$(SDC_rsm_slice_eco),,
 $(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco2,$(SDC_rsm_slice_eco2),,))
 $(eval $(call eco_top_rules,$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco))
 $(eval $(call eco_top_rules,$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2))
+ECO3_SLICE_VIEWS = $(BUILD)/rsm_slice_eco3/rsm_slice.lef $(BUILD)/rsm_slice_eco3/rsm_slice.slow.lib \
+  $(BUILD)/rsm_slice_eco3/rsm_slice.fast.lib $(BUILD)/rsm_slice_eco3/rsm_slice.gds
+$(eval $(call view_rules,rsm_slice,$(BUILD)/rsm_slice_eco3,$(SDC_rsm_slice_eco3),,))
+$(eval $(call eco_top_rules,$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3))
 
-.PHONY: eco eco-top eco2 eco2-top flat-timing-eco flat-timing-eco2
+.PHONY: eco eco-top eco2 eco2-top eco3 eco3-top flat-timing-eco flat-timing-eco2 flat-timing-eco3
 eco: $(BUILD)/rsm_slice_eco/final.odb $(ECO_SLICE_VIEWS) $(BUILD)/rsm_slice_eco/rsm_slice.typical.lib
 eco2: $(BUILD)/rsm_slice_eco2/final.odb $(ECO2_SLICE_VIEWS) $(BUILD)/rsm_slice_eco2/rsm_slice.typical.lib
+eco3: $(BUILD)/rsm_slice_eco3/final.odb $(ECO3_SLICE_VIEWS) $(BUILD)/rsm_slice_eco3/rsm_slice.typical.lib
 # The frozen top's routed database, as DEF, is the start of each ECO top's frozen check.
 eco-top: $(BUILD)/rsm_top_eco/final.odb $(BUILD)/rsm_top/$(DB_route).def
 eco2-top: $(BUILD)/rsm_top_eco2/final.odb $(BUILD)/rsm_top/$(DB_route).def
+eco3-top: $(BUILD)/rsm_top_eco3/final.odb $(BUILD)/rsm_top/$(DB_route).def
 
 flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco,$(BUILD)/rsm_top_eco)
@@ -802,6 +862,10 @@ flat-timing-eco: $(BUILD)/rsm_top_eco/final.odb
 flat-timing-eco2: $(BUILD)/rsm_top_eco2/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2)
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco2,$(BUILD)/rsm_top_eco2)
+
+flat-timing-eco3: $(BUILD)/rsm_top_eco3/final.odb
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3)
+	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3)
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the second ECO's bench, the slice flow through its stitched global

@@ -23,14 +23,42 @@ $(2)/final.odb $(addprefix $(2)/,final.def rsm_slice.v rsm_slice.spef rsm_slice.
 	$$(call layout_script,rsm_slice,flow/eco.tcl,eco,FROZEN_DIR=$(1) SDC_FILE=$(3) $(5),$(2))
 endef
 
-$(eval $(call eco_stage_rules,$(ECO_FROZEN),$(ECO_BUILD),$(SDC_rsm_slice_eco),$(ECO_DIR)/patched,))
+# Every cell that the length check adds is named behind eco_, and the old cones stay in place unloaded, so that
+# its frozen check excepts one pattern and no frozen cell is removed.
+ECO_VARIABLES = ECO_PREFIX=eco_ ECO_KEEP_OLD_CONES=1
+$(eval $(call eco_stage_rules,$(ECO_FROZEN),$(ECO_BUILD),$(SDC_rsm_slice_eco),$(ECO_DIR)/patched,$(ECO_VARIABLES)))
 # The tag clear's cells are all named behind eco2_, so that its frozen check excepts them by one pattern, and
 # the old cones stay in place unloaded, so that no frozen cell is removed. Its 148 new flops sit together by
 # the coverage banks, and hung on the frozen leaves they broke the 60 ps clock slew of sign-off (101.6 ps), so
 # they get leaves of their own, 16 flops to a leaf. Repair keeps 25 ps of setup in hand, because sign-off reads
 # the length-check slice 7.5 ps below this stage's own figure (19.6 against 27.1 ps).
-ECO2_VARIABLES = ECO_PREFIX=eco2_ ECO_KEEP_OLD_CONES=1 ECO_SETUP_MARGIN_PS=25 ECO_LEAF_SINKS=16
+ECO2_VARIABLES = ECO_PREFIX=eco2_ ECO_BASE_PREFIXES=eco_ ECO_KEEP_OLD_CONES=1 ECO_SETUP_MARGIN_PS=25 ECO_LEAF_SINKS=16
 $(eval $(call eco_stage_rules,$(ECO_BUILD),$(ECO2_BUILD),$(SDC_rsm_slice_eco2),$(ECO2_DIR)/patched,$(ECO2_VARIABLES)))
+
+# METAL-ONLY ECO
+# The slot turn is wired into the tag-clear slice's spare cells. The patch's nets are found by function in the
+# tag-clear slice's routed netlist, and the patched netlist is held to the patched design's by simulation,
+# before the stage runs.
+ECO3_BUILD = $(BUILD)/rsm_slice_eco3
+ECO3_VARIABLES = ECO_PREFIX=eco3_ ECO_BASE_PREFIXES="eco_ eco2_" ECO_METAL_PATCH=$(ECO3_BUILD)/metal_patch.txt
+
+$(ECO3_BUILD)/metal_patch.sum: $(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v FORCE
+	$(call stamp,$(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v eco/turn3.v flow/eco_metal.py,$(CELL_LIBS))
+
+$(ECO3_BUILD)/metal_patch.txt: $(ECO3_BUILD)/metal_patch.sum
+	mkdir -p $(ECO3_BUILD)/logs
+	$(PYTHON_EXE) flow/eco_metal.py --routed $(ECO2_BUILD)/rsm_slice.v --probe $(BUILD)/rsm_slice_probe3/synth.v \
+	  --patched $(ECO3_BUILD)/synth.v --patch eco/turn3.v $(addprefix --lib ,$(CELL_LIBS)) --const scan_en=0 --out $@ \
+	  > $(ECO3_BUILD)/logs/metal_patch.log 2>&1 || { tail -20 $(ECO3_BUILD)/logs/metal_patch.log; rm -f $@; exit 1; }
+	tail -1 $(ECO3_BUILD)/logs/metal_patch.log
+
+$(ECO3_BUILD)/final.sum: $(ECO2_BUILD)/final.odb $(ECO3_BUILD)/synth.v $(ECO3_BUILD)/metal_patch.txt FORCE
+	$(call stamp,$(ECO2_BUILD)/final.odb $(ECO3_BUILD)/synth.v $(ECO3_BUILD)/metal_patch.txt $(SDC_rsm_slice_eco3) \
+	  flow/eco.tcl flow/settings.tcl flow/measures.tcl flow/merge_gds.py,$(TOOL_VERSIONS) THREADS=$(THREADS) $(ECO3_VARIABLES))
+
+$(ECO3_BUILD)/final.odb $(addprefix $(ECO3_BUILD)/,final.def rsm_slice.v rsm_slice.spef rsm_slice.gds eco.rpt eco_removed.txt) &: \
+  $(ECO3_BUILD)/final.sum
+	$(call layout_script,rsm_slice,flow/eco.tcl,eco,FROZEN_DIR=$(ECO2_BUILD) SDC_FILE=$(SDC_rsm_slice_eco3) $(ECO3_VARIABLES),$(ECO3_BUILD))
 
 # FALLBACK PROBE
 # The ECO stage has a fallback for a router stop on a pin without access (DRT-1231), which the real ECO has
@@ -47,7 +75,7 @@ eco-retry-probe: $(ECO_FROZEN)/$(DB_finish).odb $(ECO_BUILD)/synth.v $(ECO_BUILD
 	cp -r flow $(ECO_RETRY)/flow
 	sed -i -f $(ECO_RETRY_SED) $(ECO_RETRY)/flow/eco.tcl
 	cp $(ECO_BUILD)/synth.v $(ECO_BUILD)/eco_points.txt $(ECO_RETRY)/out/
-	$(call layout_script,rsm_slice,$(ECO_RETRY)/flow/eco.tcl,eco,FROZEN_DIR=$(ECO_FROZEN) SDC_FILE=$(SDC_rsm_slice_eco),$(ECO_RETRY)/out)
+	$(call layout_script,rsm_slice,$(ECO_RETRY)/flow/eco.tcl,eco,FROZEN_DIR=$(ECO_FROZEN) SDC_FILE=$(SDC_rsm_slice_eco) $(ECO_VARIABLES),$(ECO_RETRY)/out)
 	grep "^route_retry .*DRT-1231" $(ECO_RETRY)/out/eco.rpt || { echo "ECO RETRY PROBE FAILED: the fallback did not run" >&2; exit 1; }
 	grep "^nets_rerouted_on_retry [0-9]" $(ECO_RETRY)/out/eco.rpt || { echo "ECO RETRY PROBE FAILED: no nets taken away on retry" >&2; exit 1; }
 	grep -x "route_violations 0" $(ECO_RETRY)/out/eco.rpt || { echo "ECO RETRY PROBE FAILED: violations after the fallback" >&2; exit 1; }

@@ -14,8 +14,8 @@ sdc = ["build/eco/src/constraints/rsm_slice.shift.sdc"]
 [frozen]
 start = "build/rsm_slice/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_coverage.s3_end_q*", "u_dedup.s2_end_q*", "u_coverage.length_drop*", "_44155_", "_44153_", "_32211_", "_44152_", "hold4020", "_44165_"]
-reason = "the length check adds 49 registers on the clock tree, and the ECO stage removes the six gates of the old cones that drive nothing once the changed registers take their new cones"
+except = ["eco_*"]
+reason = "every cell that the length check adds is named behind eco_: its 49 registers join the clock tree, and their cones, repair buffers and fill take new places"
 
 # ECO TARGETS
 # The reasons are in the ECO's run record: the cones of four changed points and 49 registers with their
