@@ -172,10 +172,9 @@ if {!$metal_only} {
   }
   remove_fillers
   report_line "fillers_removed [llength $fillers]"
-
-  set frozen_cells [record_layout]
-  set frozen_nets [record_nets]
 }
+set frozen_cells [record_layout]
+set frozen_nets [record_nets]
 
 # SPARE CELLS
 # The base's spare cells are found by name. An ordinary ECO neither uses nor moves them.
