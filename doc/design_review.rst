@@ -548,8 +548,11 @@ changes a layout of release 1.0.
      - low
      - Release 1.0 stays as it is, and the integration notes say so. The
        second ECO names every cell it adds behind ``eco2_`` and leaves the
-       old cones in place, so its only exception is one pattern.
-     - The frozen check of ``rsm_slice_eco2``.
+       old cones in place, so its only exception is one pattern. From the
+       base revision of release 2.0 the length check does the same behind
+       ``eco_``, removes no cell, and its exception is ``eco_*``.
+     - The frozen check of ``rsm_slice_eco2``, and of ``rsm_slice_eco`` on
+       the revised base (not yet run).
    * - L3
      - A clean ``make signoff`` of release 1.0 took 3 h 50 min, against 2 h
        32 min in run 014, at 472% average CPU. The faster simulator's compile
@@ -571,3 +574,124 @@ changes a layout of release 1.0.
        slice build with its slack.
      - That record.
 
+
+Review of the re-read slot turn (third ECO)
+-------------------------------------------
+
+The turn (Interface page, section Re-read slot turn) was reviewed once, on the
+requirements, the Interface page and the RTL patch alone, by working the cases
+through the patched retirement unit by hand. No simulation was run for it. The
+ordinary retirement, both slots filled in every order with and without room,
+a turn left on an empty or cancelled slot, a peer init and a reset in
+mid-traffic, an expired head with its tag clear and the latest-completion rule
+were found correct: no completion, credit or ordering rule breaks, and a slot
+that holds its data is passed at most once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The bound of 149 counts one pass by the other slot once a message has
+       its re-read data. Before the data arrives, other peers' messages can
+       still commit from the held register or the other slot, one for each
+       cycle that the re-read waits for its bank.
+     - medium
+     - Open. The Interface page must state the longest re-read wait (5 cycles
+       in the pipeline model) and show that its commits fit in the 20
+       messages on their way. A count of the parts gives 4 inside the
+       retirement, 127 grants, 6 commits during the wait and 1 pass, 138 in
+       all, which no run has measured.
+     - ``+test=retire_fairness`` on the third ECO build (being written).
+   * - V2
+     - The Reset case says that slot 0 goes first the first time both slots
+       are filled after reset. That holds only until the first slot commit.
+     - low
+     - Open, in the text.
+     - None needed.
+   * - V3
+     - The section says a retirement commits every cycle while the FIFO and
+       credits have room, leaving out the one-cycle wait for a peer init of
+       another peer (``init_clash``).
+     - low
+     - Open, in the text.
+     - None needed.
+   * - V4
+     - The Interface page does not say which bank, and so which re-read slot,
+       a message uses (``msn[2] ^ peer[0]``), which a testbench needs to set
+       up either order.
+     - low
+     - Open, in the text.
+     - The directed test of the turn (being written).
+   * - V5
+     - The wait bound is stated only for a complete head. An expired head or
+       the latest completion waits no longer by the RTL, but the text does not
+       say so.
+     - low
+     - Open, in the text.
+     - None needed.
+   * - V6
+     - The cost of "one register and one gate" leaves out the turn's set,
+       clear, hold and reset logic, and the text does not say whether the new
+       flop is on a scan chain.
+     - low
+     - Open, in the text. The metal-only ECO puts the used spare flop on a
+       chain (run record of the base revision).
+     - Scan shift of ``rsm_slice_eco3``.
+   * - V7
+     - In the first metal-only build the turn's gates sit on the slice's
+       longest path, from the cancel compare through ``room`` to the
+       retirement pointer: the patch moves the slot ready, select, commit and
+       free nets, each behind one to three x1 spare gates, and the build
+       misses setup at SS by 336 ps.
+     - high
+     - Open. A second form keeps the grant path as it is and holds back
+       slot 0's re-read while slot 1 waits with its data and the turn, so
+       the patch reads only registers and leaves the commit nets alone.
+     - The metal-only ECO's own timing report.
+
+Reading of release 1.1
+----------------------
+
+A reading of release 1.1 found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - Row U1 has no measured figure, and the README's target table gives an
+       ack latency of 9 cycles for the tag-clear build with no condition.
+     - medium
+     - Open. A bench run with expiries under sustained load and one burst of
+       expiries in one slice, reporting the worst and 99th-percentile ack
+       latency and the slice's descriptor rate during the burst, is being
+       written; its figures go into the Interface page and the table row
+       gets its condition.
+     - That run.
+   * - W2
+     - The bench's reference model assumes that an expire lands within 32
+       cycles of its sweep visit, and reports false errors when the top's
+       expire queue is full, which the specification allows. This keeps
+       expiry-heavy traffic out of every test.
+     - medium
+     - Open. The model is being changed, not the design, and the tag clear's
+       reset test is to use ordinary messages again.
+     - The reset test of the second ECO.
+   * - W3
+     - The 7-cycle issue hold after a peer init is reached by no test or model
+       run.
+     - low
+     - Open. A directed test that reaches it, with the RTL's assertion on the
+       clear queue, is being written.
+     - That test.

@@ -743,7 +743,7 @@ if {[llength $lengths] == $chains} {
 }
 
 # SCAN ENABLE
-# scan_en reaches every scan flop and clock gate through buffers alone, no net of its tree driving more
+# scan_en reaches every scan flop (unused spares aside) and clock gate through buffers alone, no net of its tree driving more
 # than the stated fanout.
 set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -776,6 +776,7 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   set missing 0
   foreach inst [$block getInsts] {
     set cell [master_of $inst]
+    if {[dict exists $unused_spares [$inst getName]]} continue
     if {[string match SDF* $cell] || [string match ICG* $cell] || $cell eq "rsm_slice"} {
       set pin [expr {$cell eq "rsm_slice" ? "scan_en" : "SE"}]
       if {![dict exists $reached "[$inst getName]/$pin"]} {

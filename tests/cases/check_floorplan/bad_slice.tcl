@@ -31,6 +31,7 @@ puts "cut [$victim getName] out of its chain"
 set spare [$block findInst spare_0_nand2x1_0]
 set input [$spare findITerm A]
 $spare setDoNotTouch 0
+[$input getNet] setDoNotTouch 0
 $input disconnect
 $input connect [[$victim findITerm QN] getNet]
 puts "tied [$spare getName]/A to [[[$victim findITerm QN] getNet] getName]"
