@@ -485,55 +485,65 @@ Re-read slot turn (third ECO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The third ECO build of the slice (``rsm_slice_eco3``, and ``rsm_top_eco3``
-with it) changes the order in which the two re-read slots of the retirement
-commit. It has the length check and the tag clear as well. The earlier builds
+with it) bounds how often one re-read slot of the retirement can pass the
+other. It has the length check and the tag clear as well. The earlier builds
 do not have it.
 
 A granted message whose length is not in the latest completion record moves
-to the re-read slot of its coverage bank, reads its word there and commits in
-the cycle that the data arrives. In the earlier builds slot 0 commits first
-whenever both slots have their data, so a message waiting in slot 1 can be
-passed by every message that goes through slot 0 meanwhile (Design review
-page, row C4).
+to the re-read slot of its coverage bank (bank ``msn[2] ^ peer[0]``, the
+peer's index within its slice), reads its word there when the bank is idle
+and commits in the cycle that the data arrives. Slot 0 commits first whenever
+both slots have their data, so in the earlier builds a message waiting in
+slot 1 can be passed by every message that goes through slot 0 meanwhile
+(Design review page, row C4).
 
 The third ECO build keeps a turn bit (``turn_q``, reset 0):
 
-* When both slots have their data, slot 0 may commit only while the turn is
-  0, and otherwise slot 1 commits.
 * A commit of slot 0 sets the turn to 1, and a commit of slot 1 sets it to 0.
-  Nothing else changes it.
-* A slot that alone has its data commits whatever the turn.
-* The held message commits only when neither slot has its data, as before.
+  Nothing else changes it but the core reset.
+* While the turn is 1 and slot 1 holds its length in its register, slot 0
+  does not send its read. It sends it once slot 1 has committed or been
+  cancelled.
+* The grant between the slots is that of the earlier builds: slot 0 commits
+  first when both have their data, and the held message commits only when
+  neither has.
 
-A message waiting with its data in either slot is therefore passed at most
-once by the other slot, and never by the held message. Once the head message
-of a peer is complete, its slice retires at most 149 messages of other peers
-before it, provided no peer of the slice is initialised meanwhile. This is the
-sum of section Retirement with the 252 passes through the other slot cut to
-one: 128 for two rounds of grants, 20 for messages already on their way and 1.
-The bound comes from working the cases through the RTL, not from a model run.
+A message waiting with its data in slot 1 is therefore passed at most once
+by slot 0 (by a read already sent), and a message in slot 0 is never passed
+by slot 1. Once the head message of a peer is complete, its slice retires at
+most 149 messages of other peers before it, provided no peer of the slice is
+initialised meanwhile. This is the sum of section Retirement with the 252
+passes through the other slot cut to one: 128 for two rounds of grants, 20 for
+messages already on their way and 1. The 20 cover the messages already in the
+retirement when the head completes (at most 4) and the commits of other peers
+while the head's own read waits for its bank (at most 5 cycles, which the
+pipeline model bounds, so at most 6 commits). The bound holds for a head that
+expires or that is the latest completion too, since those commit from the
+held register and wait no longer. It comes from working the cases through the
+RTL, not from a model run. ``+test=retire_fairness`` measures it.
 
-The fix is made in metal from spare cells. It costs one register and one gate
-on the grant path, which masks the ready of slot 0 with the turn and the data
-of slot 1.
+The turn acts only on slot 0's read request, never on the grant, so the
+retirement's commit path keeps its timing. It costs one register and its set,
+clear and hold logic, and one gate on slot 0's request to the coverage bank.
+It is made in metal from the base's spare cells, and the register joins a
+scan chain. A read that slot 0 holds back is not a waiting read, so it inserts
+no issue bubble.
 
-The turn only chooses which of two slots with their data commits. A retirement still
-commits in every cycle in which a slot has its data, or the held message is
-ready, and the FIFO and credits have room. The descriptor path, the issue
-bubble of a waiting re-read and the tag clear's hold follow the same rules as
-in the second ECO build. The throughput and ack latency of section Throughput
-and latency therefore hold for this build too. We read this from the RTL,
-not from a run of this build.
+A retirement still commits in every cycle in which a slot has its data or the
+held message is ready, and the FIFO and credits have room, unless a peer
+init of another peer reaches the window in that cycle (section Retirement).
+The descriptor path and the tag clear's hold follow the same rules as in the
+second ECO build, so the throughput and ack latency of section Throughput and
+latency hold for this build too. We read this from the RTL, and the bench
+measures both on this build.
 
 The turn meets other requests as follows:
 
-* **Peer init.** An init of a slot's peer cancels the slot, which from then
-  on counts as having no data, and the turn stays where it is. A commit that
-  waits one cycle while an init reaches the window is the one that the turn
-  picked, and the turn moves only when it commits. The bound above, like that
-  of section Retirement, holds only without peer inits.
-* **Reset.** A core reset sets the turn to 0 and empties both slots, so the
-  first time that both slots have their data slot 0 goes first.
+* **Peer init.** An init of a slot's peer cancels the slot, and the turn stays
+  where it is. A cancelled slot 1 no longer holds slot 0's read back. The
+  bound above, like that of section Retirement, holds only without peer
+  inits.
+* **Reset.** A core reset sets the turn to 0 and empties both slots.
 * **Expired head.** An expired head commits from the held register and never
   uses a slot, so it neither moves nor waits for the turn. Its commit, its tag
   clear and the issue hold are those of section Coverage tag clear.
@@ -583,9 +593,9 @@ Where requests meet
        bank
      - the clear waits for the other access; a core reset empties the queues
    * - both re-read slots with their data in one cycle
-     - the earlier builds commit slot 0. The third ECO build commits the slot
-       that did not commit last, so a slot with its data waits for at most
-       one commit of the other (section Re-read slot turn)
+     - slot 0 commits. In the third ECO build slot 0 then sends no further
+       read while slot 1 holds its length, so slot 1 waits for at most one
+       commit of slot 0 (section Re-read slot turn)
    * - peer init of the peer in a re-read slot (third ECO)
      - the slot is cancelled and the turn does not move
    * - AXI read of a counter and its update in one cycle

@@ -41,14 +41,18 @@ $(eval $(call eco_stage_rules,$(ECO_BUILD),$(ECO2_BUILD),$(SDC_rsm_slice_eco2),$
 # before the stage runs.
 ECO3_BUILD = $(BUILD)/rsm_slice_eco3
 ECO3_VARIABLES = ECO_PREFIX=eco3_ ECO_BASE_PREFIXES="eco_ eco2_" ECO_METAL_PATCH=$(ECO3_BUILD)/metal_patch.txt
+# Slot 0's sent flag takes its set term from the bank arbiter without the request, so the patch takes its
+# input by name.
+ECO3_NETS = 'sent_d_0=u_retire.g_slot[0].sent_q$$_SDFFE_PP0P_/D' 'sent_n_0=u_retire.g_slot[0].sent_q$$_SDFFE_PP0P_/QN'
 
 $(ECO3_BUILD)/metal_patch.sum: $(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v FORCE
-	$(call stamp,$(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v eco/turn3.v flow/eco_metal.py,$(CELL_LIBS))
+	$(call stamp,$(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v eco/turn3.v flow/eco_metal.py,$(CELL_LIBS) $(ECO3_NETS))
 
 $(ECO3_BUILD)/metal_patch.txt: $(ECO3_BUILD)/metal_patch.sum
 	mkdir -p $(ECO3_BUILD)/logs
 	$(PYTHON_EXE) flow/eco_metal.py --routed $(ECO2_BUILD)/rsm_slice.v --probe $(BUILD)/rsm_slice_probe3/synth.v \
-	  --patched $(ECO3_BUILD)/synth.v --patch eco/turn3.v $(addprefix --lib ,$(CELL_LIBS)) --const scan_en=0 --out $@ \
+	  --patched $(ECO3_BUILD)/synth.v --patch eco/turn3.v $(addprefix --lib ,$(CELL_LIBS)) --const scan_en=0 \
+	  $(addprefix --net ,$(ECO3_NETS)) --out $@ \
 	  > $(ECO3_BUILD)/logs/metal_patch.log 2>&1 || { tail -20 $(ECO3_BUILD)/logs/metal_patch.log; rm -f $@; exit 1; }
 	tail -1 $(ECO3_BUILD)/logs/metal_patch.log
 

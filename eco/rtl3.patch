@@ -1,39 +1,40 @@
-diff -ru a/rtl/slice/rsm_slice_retire.sv b/rtl/slice/rsm_slice_retire.sv
+diff -ruN a/rtl/slice/rsm_slice_retire.sv b/rtl/slice/rsm_slice_retire.sv
 --- a/rtl/slice/rsm_slice_retire.sv
 +++ b/rtl/slice/rsm_slice_retire.sv
-@@ -165,10 +165,13 @@
+@@ -165,9 +165,13 @@
  
    // RE-READ SLOTS
    // A slot reads its word in a cycle in which its bank is idle, and commits in the cycle the
 -  // data arrives. Slot 0 commits first, then slot 1, then the held message.
-+  // data arrives. When both have their data, the slot that did not commit last goes first. The
-+  // held message commits only when neither slot is ready.
++  // data arrives. Slot 0 commits first, then slot 1, then the held message. Slot 0 holds back
++  // its read while slot 1 has its length and the turn.
    logic [1:0]       slot_free;
    logic [1:0]       slot_waiting;
-+  logic [1:0]       slot_filled;      // holds its length, before the turn
++  logic [1:0]       slot_have;
++  logic [1:0]       slot_yield;
++  logic             turn_q;           // slot 1 committed last: slot 0 yields to it
    logic [1:0]       slot_ready;
-+  logic             turn_q;           // slot 1 goes first
    logic [1:0]       slot_commit;
    logic [1:0][15:0] slot_msn_q;
-   logic [1:0][23:0] slot_msg_len;
-@@ -184,7 +187,7 @@
- 
-     assign cancel_now      = cancel_q | (event_valid & event_init & (event_peer == slot_peer_q[k]));
-     assign arrived         = reread_done[k] & sent_q;
--    assign slot_ready[k]   = slot_valid_q[k] & ~cancel_now & (have_q | arrived);
-+    assign slot_filled[k]  = slot_valid_q[k] & ~cancel_now & (have_q | arrived);
+@@ -187,7 +191,8 @@
+     assign slot_ready[k]   = slot_valid_q[k] & ~cancel_now & (have_q | arrived);
      assign slot_msg_len[k] = have_q ? msg_len_q : reread_msg_len[k];
      assign slot_free[k]    = ~slot_valid_q[k] | slot_commit[k] | cancel_now;
-     assign reread_valid[k] = slot_valid_q[k] & ~cancel_now & ~sent_q;
-@@ -228,6 +231,22 @@
+-    assign reread_valid[k] = slot_valid_q[k] & ~cancel_now & ~sent_q;
++    assign reread_valid[k] = slot_valid_q[k] & ~cancel_now & ~sent_q & ~slot_yield[k];
++    assign slot_have[k]    = have_q;
+     assign reread_addr[k]  = {slot_msn_q[k][1:0], slot_peer_q[k]};
+ 
+     always_ff @(posedge clk) begin
+@@ -228,6 +233,22 @@
  
    assign reread_hold    = |slot_waiting;
  
 +  // SLOT TURN
-+  // The turn is a register, so the grant path gains one gate. It moves to the other slot at
-+  // every slot commit, and a slot that waits with its data is passed at most once.
-+  assign slot_ready[0] = slot_filled[0] & ~(turn_q & slot_filled[1]);
-+  assign slot_ready[1] = slot_filled[1];
++  // The turn moves to slot 1 when slot 0 commits and back when slot 1 commits. It acts only on
++  // slot 0's read, which leaves the grant path as it was, and a slot that holds its length is
++  // passed at most once.
++  assign slot_yield = {1'b0, turn_q & slot_have[1] & slot_valid_q[1]};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin

@@ -183,13 +183,21 @@ def simulate(netlist, functions, sequential, sources, mask, constants):
 
 
 def register_inputs(netlist, value, evaluate):
-    """Each register's data input, and each output port, by key."""
+    """Each register's data input, each macro input and each output port, by key."""
     found = {}
     for cell, name, pins in netlist.cells:
         if "D" in pins and ("QN" in pins or "Q" in pins):
             net = normal(pins["D"])
             evaluate(net)
             found[("D", register_key(name))] = value[net]
+        elif cell.startswith("fake"):
+            # macro inputs, clocks aside
+            for pin, net in pins.items():
+                if pin.split("[")[0] in SOURCE_PINS or "clk" in pin:
+                    continue
+                net = normal(net)
+                evaluate(net)
+                found[(pin, register_key(name))] = value[net]
     for port in netlist.outputs:
         if port in value and not port.startswith("scan_out"):
             found[("port", port)] = value[port]
@@ -204,6 +212,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--const", action="append", default=[])
+    parser.add_argument("--net", action="append", default=[],
+                        help="NAME=REGISTER/PIN: a patch signal that is the net on a register's pin")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -243,10 +253,26 @@ def main():
 
     lines = []
     signal_nets = {}
+    # A patch port inv_X is the inverse of signal X, and new_X (new_inv_X) replaces X (its inverse).
+    def signal_of(port):
+        return port[4:] if port.startswith("inv_") else port
+
     patch_inputs = sorted(port for port in patch.inputs)
-    replaced = sorted(port[4:] for port in patch.outputs if port.startswith("new_"))
-    for signal in sorted(set(patch_inputs) | set(replaced)):
+    replaced = sorted({signal_of(port[4:]) for port in patch.outputs if port.startswith("new_")})
+    pinned = {}
+    for item in args.net:
+        name, where = item.split("=", 1)
+        register, pin = where.rsplit("/", 1)
+        found = [pins[pin] for cell, inst, pins in routed.cells if register_key(inst) == register and pin in pins]
+        if len(found) != 1:
+            fail(f"signal {name}: {len(found)} registers {register} with a pin {pin} in the routed netlist")
+        pinned[name] = normal(found[0])
+    for signal in sorted({signal_of(port) for port in patch_inputs} | set(replaced)):
         if signal in signal_nets:
+            continue
+        if signal in pinned:
+            signal_nets[signal] = ([pinned[signal]], [], [pinned[signal]])
+            lines.append(f"signal {signal} net {pinned[signal]} by name")
             continue
         probe_port = f"eco_probe_{signal}"
         if probe_port not in probe_value:
@@ -256,8 +282,8 @@ def main():
             fail(f"signal {signal} is constant in the probe netlist")
         same = [net for net in by_value.get(bits, []) if net not in routed.inputs]
         inverse = [net for net in by_value.get(mask ^ bits, []) if net not in routed.inputs]
-        if not same:
-            fail(f"no net of the routed netlist carries {signal} ({len(inverse)} carry its inverse)")
+        if not same and not inverse:
+            fail(f"no net of the routed netlist carries {signal} or its inverse")
         # the roots: nets whose driver reads no net of the same or the inverse function
         alike = set(same) | set(inverse)
         roots = []
@@ -282,13 +308,13 @@ def main():
     new_cells = []
     names = {}
     for port in patch_inputs:
-        same, inverse, roots = signal_nets[port]
-        true_roots = [net for net in roots if net in same]
-        if true_roots:
-            names[port] = true_roots[0]
+        same, inverse, roots = signal_nets[signal_of(port)]
+        wanted = [net for net in roots if (net in same) != port.startswith("inv_")]
+        if wanted:
+            names[port] = wanted[0]
         else:
             names[port] = f"eco3_{port}"
-            new_cells.append(["INVx1_ASAP7_75t_R", f"eco3_{port}_true", {"A": roots[0], "Y": names[port]}])
+            new_cells.append(["INVx1_ASAP7_75t_R", f"eco3_{port}_inverter", {"A": roots[0], "Y": names[port]}])
     for cell, name, pins in patch.cells:
         if "QN" in pins:
             matches = [register for register in register_names if re.search(rf"\.{re.escape(name)}\$", register)]
@@ -303,6 +329,8 @@ def main():
         for net in roots:
             if net in same:
                 moves.append((net, f"eco3_new_{signal}"))
+            elif f"new_inv_{signal}" in patch.outputs:
+                moves.append((net, f"eco3_new_inv_{signal}"))
             else:
                 moves.append((net, f"eco3_new_{signal}_n"))
                 if not any(cell[1] == f"eco3_new_{signal}_inverse" for cell in new_cells):
