@@ -602,46 +602,45 @@ that holds its data is passed at most once.
        still commit from the held register or the other slot, one for each
        cycle that the re-read waits for its bank.
      - medium
-     - Open. The Interface page must state the longest re-read wait (5 cycles
-       in the pipeline model) and show that its commits fit in the 20
-       messages on their way. A count of the parts gives 4 inside the
-       retirement, 127 grants, 6 commits during the wait and 1 pass, 138 in
-       all, which no run has measured.
+     - Fixed in the text: the 20 messages on their way are at most 4 inside
+       the retirement and at most 6 commits while the head's read waits its
+       5 cycles at most (the pipeline model's bound). A count of the parts
+       gives 138 against the stated 149, which no run has measured yet.
      - ``+test=retire_fairness`` on the third ECO build (being written).
    * - V2
      - The Reset case says that slot 0 goes first the first time both slots
        are filled after reset. That holds only until the first slot commit.
      - low
-     - Open, in the text.
+     - Fixed in the text, which no longer says it.
      - None needed.
    * - V3
      - The section says a retirement commits every cycle while the FIFO and
        credits have room, leaving out the one-cycle wait for a peer init of
        another peer (``init_clash``).
      - low
-     - Open, in the text.
+     - Fixed in the text.
      - None needed.
    * - V4
      - The Interface page does not say which bank, and so which re-read slot,
        a message uses (``msn[2] ^ peer[0]``), which a testbench needs to set
        up either order.
      - low
-     - Open, in the text.
+     - Fixed: the section gives the bank.
      - The directed test of the turn (being written).
    * - V5
      - The wait bound is stated only for a complete head. An expired head or
        the latest completion waits no longer by the RTL, but the text does not
        say so.
      - low
-     - Open, in the text.
+     - Fixed in the text.
      - None needed.
    * - V6
      - The cost of "one register and one gate" leaves out the turn's set,
        clear, hold and reset logic, and the text does not say whether the new
        flop is on a scan chain.
      - low
-     - Open, in the text. The metal-only ECO puts the used spare flop on a
-       chain (run record of the base revision).
+     - Fixed in the text. The metal-only ECO puts the used spare flop on a
+       chain.
      - Scan shift of ``rsm_slice_eco3``.
    * - V7
      - In the first metal-only build the turn's gates sit on the slice's
@@ -650,9 +649,13 @@ that holds its data is passed at most once.
        free nets, each behind one to three x1 spare gates, and the build
        misses setup at SS by 336 ps.
      - high
-     - Open. A second form keeps the grant path as it is and holds back
-       slot 0's re-read while slot 1 waits with its data and the turn, so
-       the patch reads only registers and leaves the commit nets alone.
+     - Fixed by a second form of the turn, which keeps the grant path as it
+       is and holds back slot 0's read while slot 1 holds its length and has
+       the turn. Its patch is 14 spare cells and four moved nets (slot 0's
+       request in both polarities, its grant and its sent flag), and the
+       stage's own timing after it is +31.4 ps at SS. Rows V1 to V6 were
+       found on the first form and were checked again on the second in the
+       text only.
      - The metal-only ECO's own timing report.
 
 Reading of release 1.1
