@@ -205,7 +205,7 @@ check-place: $(CHECK_PLACE_DB)
 	$(call layout_script,$(LEVEL),scripts/check_placement.tcl,$(CHECK_PLACE_LOG),STAGE_DB=$< $(if $(CHECK_SDC),SDC_FILE=$(CHECK_SDC)))
 
 # Bad inputs: a constraint on a port that does not exist, the ack outputs without their delays, a register
-# file moved onto a coverage bank and past the core, and a scan flop cut from its supply.
+# file moved onto a coverage bank and past the core, a scan flop cut from its supply, and one cut from its clock.
 PLACE_BAD = $(CHECK_DIR)/bad/place
 PLACE_BAD_LOGS = $(BUILD)/rsm_slice/logs
 check-place-fails: $(BUILD)/rsm_slice/$(DB_global_place).odb
@@ -223,6 +223,9 @@ check-place-fails: $(BUILD)/rsm_slice/$(DB_global_place).odb
 	$(call expect_failure,check-place LEVEL=rsm_slice \
 	  CHECK_PLACE_DB=$(PLACE_BAD)/supply.odb CHECK_PLACE_LOG=bad_supply,PLACEMENT CHECK FAILED,$(PLACE_BAD)/supply.out)
 	grep "FAIL supply pin" $(PLACE_BAD_LOGS)/bad_supply.log
+	$(call expect_failure,check-place LEVEL=rsm_slice \
+	  CHECK_PLACE_DB=$(PLACE_BAD)/unclocked.odb CHECK_PLACE_LOG=bad_unclocked,PLACEMENT CHECK FAILED,$(PLACE_BAD)/unclocked.out)
+	grep "FAIL timing setup: .* unclocked register pins" $(PLACE_BAD_LOGS)/bad_unclocked.log
 
 CHECK_STAGE ?= place
 CHECK_FLOORPLAN_DB ?= $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
@@ -419,11 +422,12 @@ BUILD_STEPS = rsm_top:top-layout rsm_slice_eco:eco rsm_top_eco:eco-top rsm_slice
 CHECK_STEPS = 'check-floorplan LEVEL=rsm_slice' 'check-floorplan LEVEL=rsm_top' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=finish' 'equivalence LEVEL=rsm_top EQ_STAGE=finish' \
   flat-timing check-scan-shift check-xprop check-targets check-budgets eco-checks eco2-checks eco3-checks views check-views
-SIM_LANES = sims1 sims2 sims3 sims4
+SIM_LANES = sims1 sims2 sims3 sims4 sims5
 SIM_STEPS_sims1 = sim
 SIM_STEPS_sims2 = 'sim ECO=1'
 SIM_STEPS_sims3 = 'sim ECO=2' tag-alias
-SIM_STEPS_sims4 = tag-alias-fails
+SIM_STEPS_sims4 = tag-alias-fails retire-fairness-fails
+SIM_STEPS_sims5 = 'sim ECO=3' retire-fairness
 SIM_THREADS = 2
 
 # $(call lane_step,LANE,MAKE_ARGUMENTS)
@@ -564,6 +568,7 @@ check-targets-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_top/$(DB_f
 	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_slice SPEF=$(BUILD)/rsm_slice/rsm_slice.spef",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_slice.out)
 	grep "FAIL slvt" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
 	grep "FAIL utilisation" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
+	grep "FAIL spares" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
 	$(call layout_script,rsm_top,tests/cases/check_targets/bad_targets.tcl,bad_targets,\
 	  STAGE_DB=$(BUILD)/rsm_top/$(DB_finish).odb BAD_DIR=$(CHECK_DIR)/bad/rsm_top)
 	$(call expect_failure,targets LEVEL=rsm_top TARGETS_DB=$(CHECK_DIR)/bad/rsm_top/final.odb TARGETS_DIR=$(CHECK_DIR)/bad/rsm_top TARGETS_LOG=check_targets_bad \
@@ -655,7 +660,8 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 
 # Every own check on its bad inputs, each of which must fail it
 OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
-  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails tag-alias-fails
+  check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails tag-alias-fails \
+  retire-fairness-fails
 
 .PHONY: check-fails
 check-fails:
@@ -744,6 +750,39 @@ $(ALIAS_DIR)/verilator/bench: $(ALIAS_DIR)/files.f
 tag-alias-fails: $(ALIAS_DIR)/verilator/bench
 	$(call expect_failure,tag-alias TAG_ALIAS_BENCH=$(ALIAS_DIR)/verilator/bench TAG_ALIAS_LOG=$(CHECK_DIR)/tag_alias_eco.log,TAG ALIAS FAILED,$(CHECK_DIR)/tag_alias_eco.out)
 	grep -m 3 "BENCH FAIL" $(CHECK_DIR)/tag_alias_eco.log
+
+# RETIREMENT FAIRNESS
+# The retirement wait bound of the slot turn (Design review, row C4) is asserted by +test=retire_fairness in the
+# third ECO's bench, where it must pass. Its bad case is the tag-clear build under that bench, which must fail
+# it: that failure shows the slot-1 starvation.
+FAIRNESS_PLUSARGS = +test=retire_fairness
+FAIRNESS_BENCH ?= $(BUILD)/sim_eco3/verilator/bench
+FAIRNESS_LOG ?= $(CHECK_DIR)/retire_fairness_eco3.log
+FAIRNESS_DIR = $(BUILD)/sim_fairness
+FAIRNESS_SOURCES = $(addprefix $(ECO2_SRC)/,$(MACRO_MODELS) tb/cells/ICGx2_ASAP7_75t_R.sv $(RTL_rsm_top)) \
+  $(addprefix $(ECO3_DIR)/src/,$(BENCH_FILES))
+
+.PHONY: retire-fairness retire-fairness-fails
+retire-fairness:
+	$(if $(filter $(BUILD)/sim_eco3/%,$(FAIRNESS_BENCH)),$(MAKE) --no-print-directory $(FAIRNESS_BENCH) ECO=3)
+	mkdir -p $(CHECK_DIR)
+	failed=0; status=0; \
+	$(FAIRNESS_BENCH) +verilator+seed+1 $(FAIRNESS_PLUSARGS) +period_ns=$(PERIOD_NS) > $(FAIRNESS_LOG) 2>&1 || status=$$?; \
+	$(call bench_verdict,$(FAIRNESS_LOG),verilator $(FAIRNESS_PLUSARGS)); \
+	grep -h "retire_wait\|retirement" $(FAIRNESS_LOG) | tail -3; \
+	if [ $$failed -ne 0 ]; then echo "RETIRE FAIRNESS FAILED"; exit 1; fi; \
+	echo "RETIRE FAIRNESS PASSED"
+
+$(FAIRNESS_DIR)/files.f: $(ECO2_DIR)/patched $(ECO3_DIR)/patched
+	mkdir -p $(FAIRNESS_DIR)
+	printf '%s\n' $(addprefix +incdir+$(ECO3_DIR)/src/,$(BENCH_INC)) $(filter-out %.svh,$(FAIRNESS_SOURCES)) > $@
+
+$(FAIRNESS_DIR)/verilator/bench: $(FAIRNESS_DIR)/files.f
+	$(call verilate,$<,$(FAIRNESS_DIR))
+
+retire-fairness-fails: $(FAIRNESS_DIR)/verilator/bench
+	$(call expect_failure,retire-fairness FAIRNESS_BENCH=$(FAIRNESS_DIR)/verilator/bench FAIRNESS_LOG=$(CHECK_DIR)/retire_fairness_eco2.log,RETIRE FAIRNESS FAILED,$(CHECK_DIR)/retire_fairness_eco2.out)
+	grep -m 3 "BENCH FAIL" $(CHECK_DIR)/retire_fairness_eco2.log
 
 # ECO
 # The length check is a patch on a copy of the sources, so that the frozen sources and their database still

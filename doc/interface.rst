@@ -443,14 +443,18 @@ Seen at the ports, each cycle of hold delays the packet acks of the slice's
 waiting descriptors by one cycle. Expired retirements that follow each other hold issue until the last
 queued clear is written, each clear taking the bank's next idle cycle after a
 waiting re-read. These bounds come from working the cases through the RTL,
-not from a model run. Each bank queues up to 8 clears, and the hold keeps the
+not from a model run. The bench's ``clear_init_hold`` test puts a peer init at
+32 offsets around an expiry, and the longest hold it reached, measured in a
+copy of the RTL with trace lines added, was 6 cycles, so the bound of 7 may
+be one cycle loose. Each bank queues up to 8 clears, and the hold keeps the
 queue from filling (at most 7, which the RTL asserts).
 
 While clears hold issue, the slice starts no descriptor, so a burst of
 expiries lowers the slice's descriptor rate, and once its queue and credits
 are used the top stops taking descriptors for it. The ack latency of 9 cycles
-holds only while no clear is queued or committing in the slice. Neither
-figure of section Throughput and latency is given for a burst of expiries.
+holds only while no clear is queued or committing in the slice. Section
+Throughput and latency gives measured figures for sustained expiries and for
+a burst, which are not limits.
 
 A clear writes the whole word. Its tag is ``{13'b0, ~s}``, and its other
 fields carry whatever the modify stage last computed from that bank, which are
@@ -621,6 +625,31 @@ on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
 waits, and in the second and third ECO builds a tag clear, can hold issue and
 delay it (section Coverage tag clear). The slot turn of the third ECO build
 changes neither figure (section Re-read slot turn).
+
+Under load the ack latency is set by queueing in the slices. These figures
+are measurements of the second ECO build's testbench in the four-state
+simulator (runs ``+test=workload`` and ``+test=loss,expire_rows`` with its
+``expire_load`` part, at commit ``c55b0fd`` plus the bench of the release 1.1
+reading), not limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - descriptors per 1000 cycles
+     - ack latency, worst / 99th percentile
+   * - sustained workload, no expiry
+     - 1000
+     - 30 / 25 cycles
+   * - sustained workload, 2% of messages lost whole, ``TIMEOUT`` 2,
+       ``RETRIES`` 1 (19 expiries per 1000 cycles)
+     - 999
+     - 30 / 24 cycles
+
+A burst of 112 expired retirements in one slice within 195 cycles (16 peers
+with 7 expiries each, ``TIMEOUT`` 1, ``RETRIES`` 0) lowered that slice's
+descriptor rate from 474 to 107 per 1000 cycles while the burst lasted, with
+its queue kept full. The specification gives no bound for either case.
 
 Credits
 ~~~~~~~

@@ -50,9 +50,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr open_scan_inputs
   }
 }
+# Unused spare flops (named spare_*) have their clock on a tie cell, so they, and only they, may stand as
+# unclocked registers.
+set tied_clocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      incr tied_clocks
+    }
+  }
+}
 set listing ""
 set excused 0
 foreach line [split $text "\n"] {
+  if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> unclocked]} {
+    if {$unclocked != $tied_clocks} {
+      fail "timing setup: $unclocked unclocked register pins, of which $tied_clocks are unused spare flops"
+    }
+    continue
+  }
   if {[regexp {^\s+(\S+)$} $line -> pin] && $listing eq "endpoints"} {
     if {[string match */SI $pin]} {
       incr excused
@@ -67,6 +86,9 @@ foreach line [split $text "\n"] {
   } elseif {[regexp -nocase {warning|no clock|loop} $line]} {
     fail "timing setup: $line"
   }
+}
+if {$tied_clocks} {
+  puts "note: $tied_clocks unused spare flops have their clock tied"
 }
 if {$excused > $open_scan_inputs} {
   fail "$excused scan inputs are unconstrained, but only $open_scan_inputs are unconnected"

@@ -30,6 +30,28 @@ read_db $stage_db
 set block [ord::get_db_block]
 open_report targets
 
+# SPARE CELLS
+# The spares (named spare_*) count as ordinary cells everywhere else. Their share of the standard-cell area
+# must stay within the plan's budget of 1% to 2%, so that a base without them, or with a stray pattern, fails.
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match FILLER* [$master getName]]
+      || [string match TAPCELL* [$master getName]]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+if {$spare_share < 1.0 || $spare_share > 2.0} {
+  fail spares "spare cells are [format %.2f $spare_share]% of [format %.1f $cell_area] um2 of cells, outside 1% to 2%"
+} else {
+  pass spares "spare cells are [format %.2f $spare_share]% ([format %.1f $spare_area] um2) of the cell area"
+}
+
 # THRESHOLD FLAVOURS
 # Counted over the cells of the final netlist, which leaves out fillers, taps and macros.
 set cells 0

@@ -61,6 +61,21 @@ foreach inst [$block getInsts] {
 if {$cut eq ""} {
   error "no scan flop to disconnect"
 }
+set supply_net [[$cut findITerm VDD] getNet]
 [$cut findITerm VDD] disconnect
 write_db $bad_dir/supply.odb
 puts "moved [$moved getName], cut [$cut getName]/VDD"
+
+# UNCLOCKED REGISTER
+# One functional scan flop loses its clock, so the unclocked pins outnumber the unused spare flops.
+[$cut findITerm VDD] connect $supply_net
+set cut ""
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set cut $inst
+    break
+  }
+}
+[$cut findITerm CLK] disconnect
+write_db $bad_dir/unclocked.odb
+puts "cut [$cut getName]/CLK"

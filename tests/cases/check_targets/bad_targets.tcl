@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
 
 # A final database that misses each target of its level: at the slice every third cell turns SLVT and the
-# placement report claims 56.5%, at the top u_slice3 moves 4 um east, which widens its channel to over 12 um.
+# placement report claims 56.5% and all spare groups but five are taken out, at the top u_slice3 moves 4 um east, which widens its channel to over 12 um.
 set stage_db $::env(STAGE_DB)
 set bad_dir $::env(BAD_DIR)
 require_file $stage_db
@@ -14,7 +14,8 @@ if {$level eq "rsm_slice"} {
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t)_R$} $name -> base] || [string match FILLER* $name] || [string match TAPCELL* $name]} continue
+    if {![regexp {^(.*_ASAP7_75t)_R$} $name -> base] || [string match FILLER* $name] || [string match TAPCELL* $name]
+        || [string match spare_* [$inst getName]]} continue
     if {[incr index] % 3} continue
     set slvt [[ord::get_db] findMaster ${base}_SL]
     if {$slvt ne "NULL"} {
@@ -23,6 +24,22 @@ if {$level eq "rsm_slice"} {
     }
   }
   puts "bad_targets: $swapped cells made SLVT"
+
+  # all spare groups but the first five taken out
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && $group >= 5} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  puts "bad_targets: $dropped spare cells taken out"
 
   set channel [open $::env(PLACE_REPORT)]
   set text [read $channel]
