@@ -907,17 +907,17 @@ flat-timing-eco3: $(BUILD)/rsm_top_eco3/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3)
 
 # CONTINUOUS INTEGRATION
-# The checks of the sources at both levels, the second ECO's bench, the slice flow through its stitched global
-# placement with the placement check, equivalence of that netlist with the RTL, the early sign-off runs of all
-# six levels and the floorplan check. The three lanes share no target (the ECO copies and the top's netlist are
+# The checks of the sources at both levels, the second and third ECOs' benches, the slice flow through its
+# stitched global placement with the placement check, equivalence of that netlist with the RTL, the early
+# sign-off runs of all eight levels and the floorplan check. The three lanes share no target (the ECO copies and the top's netlist are
 # made before the lanes or in one lane only) and run side by side, each step after the one before it in its
 # lane. Every step runs, and any failure, or a lane that does not end, fails the target.
 CI_LANES = slice top layout
-CI_STEPS_slice = signoff-checks-rsm_slice bench-rsm_slice_eco2 early-rsm_slice_eco2
+CI_STEPS_slice = signoff-checks-rsm_slice bench-rsm_slice_eco2 early-rsm_slice_eco2 bench-rsm_slice_eco3 early-rsm_slice_eco3
 CI_STEPS_top = signoff-checks-rsm_top
 CI_STEPS_layout = 'scan_stitch LEVEL=rsm_slice' 'check-place LEVEL=rsm_slice' \
   'equivalence LEVEL=rsm_slice EQ_STAGE=scan_stitch' early-rsm_slice 'check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch' \
-  early-rsm_top early-rsm_top_eco early-rsm_slice_eco early-rsm_top_eco2
+  early-rsm_top early-rsm_top_eco early-rsm_slice_eco early-rsm_top_eco2 early-rsm_top_eco3
 CI_LOGS = $(BUILD)/ci
 
 # $(call ci_lane,LANE)

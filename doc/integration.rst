@@ -326,6 +326,46 @@ completes on bytes it never received.
   and a burst of expiries holds it until its last clear is written. The ack
   latency of 9 cycles holds only while no clear is queued or committing.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.0 both levels carry spare cells in their base layers (the
+specification, section Spare cells). Each group is one tie cell and 14 spares,
+all RVT: two ``SDFHx1``, three ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1`` and one each of ``AOI21x1``, ``OAI21x1``, ``XOR2x2`` and ``AO22x1``.
+
+================ ======= ====== ===== ======= ======= ======= ======= ======= ======= =======
+level            groups  SDFHx1 INVx1 BUFx2   NAND2x1 NOR2x1  AOI21x1 OAI21x1 XOR2x2  AO22x1
+================ ======= ====== ===== ======= ======= ======= ======= ======= ======= =======
+``rsm_slice``    38      76     114   38      76      76      38      38      38      38
+``rsm_top`` own  23      46     69    23      46      46      23      23      23      23
+================ ======= ====== ===== ======= ======= ======= ======= ======= ======= =======
+
+The groups are named ``spare_<group>_<cell>_<index>``, with the tie cell
+``spare_<group>_tie`` and its net ``spare_<group>_low``. In the slice they lie
+on a 22 um grid over the logic, four more among the cells of each of the
+coverage unit, the retirement and the window, and every logic cell is within
+24 um of a group's centre. At the top they lie on a 30 um grid over the spine,
+within 36 um of every logic cell. All are marked dont_touch and their outputs
+are open. The spare flops' clocks are tied as well, so they are on no clock
+tree and no scan chain until a fix uses them.
+
+A metal-only fix is made as the third ECO was:
+
+* write the change as a small gate-level module in the spare types, whose
+  ports name signals of the design (``eco/turn3.v``);
+* bring those signals out as ports of a copy of the design
+  (``eco/probe3.patch``) and synthesise it, so that ``flow/eco_metal.py`` can
+  find each signal's net in the routed netlist by its function and hold the
+  patched netlist to the patched design's by simulation;
+* run ``flow/eco.tcl`` with ``ECO_METAL_PATCH`` on the routed database. It
+  wires each patch cell into the nearest free spare of its type, frees the
+  spare's tie inputs, joins a used spare flop to the nearest ungated clock
+  leaf, scan enable and scan link, and reroutes only the nets whose pins
+  changed;
+* sign the level off with a ``[frozen]`` table that keeps placement, base
+  layers, clock tree, pins and outline and excepts ``spare_*``.
+
 Which slice to take
 ~~~~~~~~~~~~~~~~~~~
 

@@ -530,8 +530,9 @@ The turn acts only on slot 0's read request, never on the grant, so the
 retirement's commit path keeps its timing. It costs one register and its set,
 clear and hold logic, and one gate on slot 0's request to the coverage bank.
 It is made in metal from the base's spare cells, and the register joins a
-scan chain. A read that slot 0 holds back is not a waiting read, so it inserts
-no issue bubble.
+scan chain. A read that slot 0 holds back inserts no issue bubble, except in
+the first cycle of the hold when it had waited for its bank in the cycle
+before, which keeps the bubble's logic as it was.
 
 A retirement still commits in every cycle in which a slot has its data or the
 held message is ready, and the FIFO and credits have room, unless a peer

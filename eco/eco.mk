@@ -44,15 +44,20 @@ ECO3_VARIABLES = ECO_PREFIX=eco3_ ECO_BASE_PREFIXES="eco_ eco2_" ECO_METAL_PATCH
 # Slot 0's sent flag takes its set term from the bank arbiter without the request, so the patch takes its
 # input by name.
 ECO3_NETS = 'sent_d_0=u_retire.g_slot[0].sent_q$$_SDFFE_PP0P_/D' 'sent_n_0=u_retire.g_slot[0].sent_q$$_SDFFE_PP0P_/QN'
+# The issue bubble reads slot 0's request before the turn (the slot turn keeps the bubble's logic), and
+# synthesis feeds it from the request's inverse net, so that load keeps the old net. Random simulation cannot
+# tell it apart, because the case needs a waited read, the turn and an open issue at once; the equivalence
+# checks of sign-off can.
+ECO3_KEEPS = eco2__27217_/A2 eco2__27217_/A3
 
 $(ECO3_BUILD)/metal_patch.sum: $(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v FORCE
-	$(call stamp,$(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v eco/turn3.v flow/eco_metal.py,$(CELL_LIBS) $(ECO3_NETS))
+	$(call stamp,$(ECO2_BUILD)/rsm_slice.v $(BUILD)/rsm_slice_probe3/synth.v $(ECO3_BUILD)/synth.v eco/turn3.v flow/eco_metal.py,$(CELL_LIBS) $(ECO3_NETS) $(ECO3_KEEPS))
 
 $(ECO3_BUILD)/metal_patch.txt: $(ECO3_BUILD)/metal_patch.sum
 	mkdir -p $(ECO3_BUILD)/logs
 	$(PYTHON_EXE) flow/eco_metal.py --routed $(ECO2_BUILD)/rsm_slice.v --probe $(BUILD)/rsm_slice_probe3/synth.v \
 	  --patched $(ECO3_BUILD)/synth.v --patch eco/turn3.v $(addprefix --lib ,$(CELL_LIBS)) --const scan_en=0 \
-	  $(addprefix --net ,$(ECO3_NETS)) --out $@ \
+	  $(addprefix --net ,$(ECO3_NETS)) $(addprefix --keep ,$(ECO3_KEEPS)) --out $@ \
 	  > $(ECO3_BUILD)/logs/metal_patch.log 2>&1 || { tail -20 $(ECO3_BUILD)/logs/metal_patch.log; rm -f $@; exit 1; }
 	tail -1 $(ECO3_BUILD)/logs/metal_patch.log
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/slice/rsm_slice.sv b/rtl/slice/rsm_slice.sv
 --- a/rtl/slice/rsm_slice.sv
 +++ b/rtl/slice/rsm_slice.sv
-@@ -33,7 +33,14 @@
+@@ -33,7 +33,16 @@
    output logic [7:0]   scan_out,
    output logic         cmp_valid,
    output logic [63:0]  cmp_data,
@@ -13,15 +13,17 @@ diff -ruN a/rtl/slice/rsm_slice.sv b/rtl/slice/rsm_slice.sv
 +  output logic         eco_probe_slot_commit_0,
 +  output logic         eco_probe_slot_commit_1,
 +  output logic         eco_probe_reset,
-+  output logic         eco_probe_reread_grant_0
++  output logic         eco_probe_reread_grant_0,
++  output logic         eco_probe_reread_hold,
++  output logic         eco_probe_reread_valid_1
  );
  
    // Chains are stitched in layout.
-@@ -290,6 +297,8 @@
+@@ -290,6 +299,8 @@
      .clk            (clk),
      .rst_n          (rst_n_q),
      .scan_en        (scan_en),
-+    .probe          ({eco_probe_reread_grant_0, eco_probe_reset, eco_probe_slot_commit_1, eco_probe_slot_commit_0, eco_probe_slot_valid_n_1,
++    .probe          ({eco_probe_reread_valid_1, eco_probe_reread_hold, eco_probe_reread_grant_0, eco_probe_reset, eco_probe_slot_commit_1, eco_probe_slot_commit_0, eco_probe_slot_valid_n_1,
 +                      eco_probe_slot_have_n_1, eco_probe_reread_valid_0}),
      .ready          (retire_ready),
      .retire_peer    (retire_peer),
@@ -33,7 +35,7 @@ diff -ruN a/rtl/slice/rsm_slice_retire.sv b/rtl/slice/rsm_slice_retire.sv
    input  logic        clk,
    input  logic        rst_n,
    input  logic        scan_en,
-+  output logic [6:0]  probe,
++  output logic [8:0]  probe,
  
    input  logic [63:0] ready,
    output logic [5:0]  retire_peer,
@@ -57,7 +59,7 @@ diff -ruN a/rtl/slice/rsm_slice_retire.sv b/rtl/slice/rsm_slice_retire.sv
    end
  
    assign reread_hold    = |slot_waiting;
-+  assign probe          = {reread_grant[0], ~rst_n, slot_commit, ~slot_valid_q[1], ~slot_have[1], reread_valid[0]};
++  assign probe          = {reread_valid[1], reread_hold, reread_grant[0], ~rst_n, slot_commit, ~slot_valid_q[1], ~slot_have[1], reread_valid[0]};
  
    // A commit of another peer waits one cycle while a peer init reaches the window, whose rows
    // take the head of both from one bus. The init's own peer may commit, and the init wins there.

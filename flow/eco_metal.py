@@ -15,7 +15,7 @@ import random
 import re
 import sys
 
-WORDS = 4096
+WORDS = 32768
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PREFIXES = ("eco3_", "eco2_", "eco_")
@@ -214,6 +214,8 @@ def main():
     parser.add_argument("--const", action="append", default=[])
     parser.add_argument("--net", action="append", default=[],
                         help="NAME=REGISTER/PIN: a patch signal that is the net on a register's pin")
+    parser.add_argument("--keep", action="append", default=[],
+                        help="INSTANCE/PIN: a load of a replaced net that keeps the old function")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -363,7 +365,7 @@ def main():
     # difference and makes no other.
     patched_value, patched_eval = simulate(patched, functions, sequential, sources, mask, constants)
     reference = register_inputs(patched, patched_value, patched_eval)
-    kept = set()
+    kept = {tuple(item.rsplit("/", 1)) for item in args.keep}
     moved, after = apply(kept)
 
     def differing(after):
