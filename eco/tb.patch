@@ -25,7 +25,7 @@ diff -ruN a/designs/rsm_slice.json b/designs/rsm_slice.json
 diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
 --- a/tb/rsm_ref_model.sv
 +++ b/tb/rsm_ref_model.sv
-@@ -469,10 +469,12 @@
+@@ -527,10 +527,12 @@
        return r;
      endfunction
  
@@ -34,12 +34,12 @@ diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
 +    function bit add_bytes(rsm_peer s, desc_t d, longint cycle);
        bit [15:0] offset;
        int slot;
-       longint previous;
+       bit racing;
 +      bit [24:0] end_byte;
        offset = d.msn - s.head;
        slot = int'(d.msn) % SLOTS;
        if (!s.open[slot]) begin
-@@ -488,11 +490,19 @@
+@@ -546,11 +548,19 @@
            end
          end
        end
@@ -56,18 +56,18 @@ diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
          s.covered[slot] = 0;
        end
 +
-       previous = s.last_progress(slot, cycle);
+       racing = may_expire(s, slot, cycle + 16);
        s.note_progress(slot, cycle);
        s.covered[slot] = (s.covered[slot] + longint'(d.length)) % 64'd16777216;
-@@ -502,6 +512,7 @@
-         s.race[slot] = timeouts_on() && cycle - previous >= expire_after(s.progress_count[slot] > 1) - 16 &&
-                        s.nacks_since(slot, previous) >= int'(retries[3:0]);
+@@ -559,6 +569,7 @@
+         s.completed_at[slot] = cycle;
+         s.race[slot] = racing;
        end
 +      return 0;
      endfunction
  
      function void judge(int peer, item_t it, int kind, bit [15:0] psn, longint cycle);
-@@ -568,7 +579,9 @@
+@@ -625,7 +636,9 @@
        case (chosen)
          KIND_ACK: begin
            s.mark(d.psn);
@@ -81,7 +81,7 @@ diff -ruN a/tb/rsm_ref_model.sv b/tb/rsm_ref_model.sv
 diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
 --- a/tb/rsm_tb.sv
 +++ b/tb/rsm_tb.sv
-@@ -3474,6 +3474,292 @@
+@@ -3472,6 +3472,292 @@
      expect_kind(id, kind, what);
    endtask
  
@@ -374,7 +374,7 @@ diff -ruN a/tb/rsm_tb.sv b/tb/rsm_tb.sv
    // AXI
    task automatic test_axi();
      bit [31:0] value;
-@@ -4224,6 +4510,7 @@
+@@ -4222,6 +4508,7 @@
        "coverage_carry": test_coverage_carry();
        "backpressure": test_backpressure();
        "errors":      test_errors();

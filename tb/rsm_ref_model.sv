@@ -51,15 +51,15 @@ package rsm_ref_model;
     bit        race[SLOTS];         // the expire may have reached the window before the completing packet
     longint    opened_at[SLOTS];
     longint    completed_at[SLOTS];
-    longint    progress_at[SLOTS][4];
-    int        progress_count[SLOTS];
+    longint    progress_at[SLOTS][$];   // new packets of the message in the slot, oldest first
     longint    nack_at[SLOTS][$];       // timeout NACKs of the message in the slot
 
     // STREAMS
     item_t     items[$];
     event_t    events[$];
     retire_t   retired[$];          // retired by the model, completion not seen yet
-    longint    ended_at[int];
+    int        nack_room[int];      // timeout NACKs that a message gone from the window may still send
+    int        nack_owed[int];      // timeout NACKs that an expired message must still send
     int        credits;
     int        retirements;
 
@@ -79,10 +79,7 @@ package rsm_ref_model;
       race[slot] = 0;
       opened_at[slot] = 0;
       completed_at[slot] = 0;
-      progress_count[slot] = 0;
-      for (int k = 0; k < 4; k++) begin
-        progress_at[slot][k] = 0;
-      end
+      progress_at[slot].delete();
       nack_at[slot].delete();
     endfunction
 
@@ -111,33 +108,39 @@ package rsm_ref_model;
     endfunction
 
     function void note_progress(int slot, longint cycle);
-      for (int k = 3; k > 0; k--) begin
-        progress_at[slot][k] = progress_at[slot][k - 1];
-      end
-      progress_at[slot][0] = cycle;
-      if (progress_count[slot] < 4) begin
-        progress_count[slot]++;
-      end
-    endfunction
-
-    // A packet at or before the cycle, rather than only an opening by a later message.
-    function bit packet_before(int slot, longint limit);
-      for (int k = 0; k < progress_count[slot]; k++) begin
-        if (progress_at[slot][k] <= limit) begin
-          return 1;
-        end
-      end
-      return 0;
+      progress_at[slot].push_back(cycle);
     endfunction
 
     // Newest progress of a slot at or before a cycle; the opening counts as progress.
     function longint last_progress(int slot, longint limit);
-      for (int k = 0; k < progress_count[slot]; k++) begin
+      for (int k = progress_at[slot].size() - 1; k >= 0; k--) begin
         if (progress_at[slot][k] <= limit) begin
           return progress_at[slot][k];
         end
       end
       return opened_at[slot];
+    endfunction
+
+    // Stretch k of a slot starts at its opening (k = -1) or at its packet k and runs until just past the next
+    // packet, which a visit up to 32 cycles later may not have seen. Returns 0 when stretch -1 is the opening
+    // packet itself.
+    function bit stretch(int slot, int k, longint limit, output longint start, output longint stop,
+                         output bit packet);
+      if (k < 0) begin
+        if (progress_at[slot].size() > 0 && progress_at[slot][0] <= opened_at[slot]) begin
+          return 0;
+        end
+        start = opened_at[slot];
+        packet = 0;
+      end else begin
+        start = progress_at[slot][k];
+        packet = 1;
+      end
+      stop = limit;
+      if (k + 1 < progress_at[slot].size() && progress_at[slot][k + 1] + 31 < stop) begin
+        stop = progress_at[slot][k + 1] + 31;
+      end
+      return start <= limit;
     endfunction
 
     function void mark(bit [15:0] psn);
@@ -194,7 +197,6 @@ package rsm_ref_model;
     int        printed;
     longint    first_error_cycle;
     longint    now;
-    longint    tmo_slack;
 
     function new();
       for (int p = 0; p < 256; p++) begin
@@ -204,7 +206,6 @@ package rsm_ref_model;
       printed = 0;
       first_error_cycle = -1;
       now = 0;
-      tmo_slack = 64;
       reset_core(0);
     endfunction
 
@@ -227,7 +228,8 @@ package rsm_ref_model;
         peers[p].items.delete();
         peers[p].events.delete();
         peers[p].retired.delete();
-        peers[p].ended_at.delete();
+        peers[p].nack_room.delete();
+        peers[p].nack_owed.delete();
         peers[p].credits = 0;
         peers[p].retirements = 0;
       end
@@ -279,16 +281,67 @@ package rsm_ref_model;
       return nack_after(packet) + longint'(int'(retries[3:0]) * int'(timeout[7:0])) * SWEEP_CYCLES - 16;
     endfunction
 
-    // A message expires only after RETRIES timeout NACKs since its last progress; a packet that reached the
-    // pipeline just before the visit is not seen by it.
-    function bit may_expire(rsm_peer s, int slot, longint cycle);
-      longint progress;
-      if (!timeouts_on() || !s.open[slot] || s.complete[slot]) begin
+    // Timeout NACKs that the sweep can have decided for a slot by the cycle. Each stretch without progress
+    // gives its first after nack_after and one more each TIMEOUT sweeps, up to RETRIES.
+    function int nacks_possible(rsm_peer s, int slot, longint limit);
+      int total;
+      int count;
+      longint start;
+      longint stop;
+      longint spare;
+      bit packet;
+      total = 0;
+      if (!timeouts_on() || !s.open[slot] || retries[3:0] == 0) begin
         return 0;
       end
-      progress = s.last_progress(slot, cycle - 32);
-      return cycle - progress >= expire_after(s.packet_before(slot, cycle - 32)) &&
-             s.nacks_since(slot, progress) >= int'(retries[3:0]);
+      for (int k = -1; k < s.progress_at[slot].size(); k++) begin
+        if (s.stretch(slot, k, limit, start, stop, packet)) begin
+          spare = stop - start - nack_after(packet);
+          if (spare >= 0) begin
+            count = int'(spare / (longint'(timeout[7:0]) * SWEEP_CYCLES - 16)) + 1;
+            total += count < int'(retries[3:0]) ? count : int'(retries[3:0]);
+          end
+        end
+      end
+      return total;
+    endfunction
+
+    // Timeout NACKs that an expire decided by the cycle can still owe at the port, or -1 where none can be
+    // decided. The expire leaves the sweeper's event queue only behind the record of its last NACK, which can
+    // still wait for an ack word, so one NACK may follow the expired completion. The queue itself may hold
+    // the expire for any time, so every stretch without progress up to the cycle counts.
+    function int expire_shortfall(rsm_peer s, int slot, longint limit);
+      int best;
+      int missing;
+      longint start;
+      longint stop;
+      bit packet;
+      best = -1;
+      if (!timeouts_on() || !s.open[slot] || s.complete[slot]) begin
+        return -1;
+      end
+      for (int k = -1; k < s.progress_at[slot].size(); k++) begin
+        if (s.stretch(slot, k, limit, start, stop, packet) && stop - start >= expire_after(packet)) begin
+          missing = int'(retries[3:0]) - s.nacks_since(slot, start);
+          missing = missing < 0 ? 0 : missing;
+          if (best < 0 || missing < best) begin
+            best = missing;
+          end
+        end
+      end
+      return best <= 1 ? best : -1;
+    endfunction
+
+    function bit may_expire(rsm_peer s, int slot, longint cycle);
+      return expire_shortfall(s, slot, cycle) >= 0;
+    endfunction
+
+    // NACKs that the message in a slot may still send once it has left the window.
+    function void note_nack_room(rsm_peer s, int slot, longint limit);
+      if (s.complete[slot] && s.completed_at[slot] + 32 < limit) begin
+        limit = s.completed_at[slot] + 32;
+      end
+      s.nack_room[int'(s.tag[slot])] = nacks_possible(s, slot, limit) - s.nack_at[slot].size();
     endfunction
 
     // Every message from the head up to head + offset may have left the window by this cycle.
@@ -451,6 +504,7 @@ package rsm_ref_model;
         r.may_complete = 0;
         r.may_expire = 1;
         r.since = s.last_progress(slot, cycle);
+        s.nack_owed[int'(s.head)] = expire_shortfall(s, slot, cycle);
       end else begin
         error($sformatf("peer %0d: %s shows msn %0d retired, but it is %s", peer, why, s.head,
                         !s.open[slot] ? string'("not open") : !s.known[slot] ?
@@ -462,7 +516,11 @@ package rsm_ref_model;
         r.may_expire = 1;
         r.since = -1;
       end
-      s.ended_at[int'(s.head)] = cycle;
+      if (s.open[slot]) begin
+        note_nack_room(s, slot, cycle);
+      end else begin
+        s.nack_room[int'(s.head)] = 0;
+      end
       s.clear_slot(slot);
       s.head = s.head + 16'd1;
       s.retirements++;
@@ -472,7 +530,7 @@ package rsm_ref_model;
     function void add_bytes(rsm_peer s, desc_t d, longint cycle);
       bit [15:0] offset;
       int slot;
-      longint previous;
+      bit racing;
       offset = d.msn - s.head;
       slot = int'(d.msn) % SLOTS;
       if (!s.open[slot]) begin
@@ -493,14 +551,13 @@ package rsm_ref_model;
         s.len[slot] = d.msg_len;
         s.covered[slot] = 0;
       end
-      previous = s.last_progress(slot, cycle);
+      racing = may_expire(s, slot, cycle + 16);
       s.note_progress(slot, cycle);
       s.covered[slot] = (s.covered[slot] + longint'(d.length)) % 64'd16777216;
       if (!s.complete[slot] && s.covered[slot] == longint'(s.len[slot])) begin
         s.complete[slot] = 1;
         s.completed_at[slot] = cycle;
-        s.race[slot] = timeouts_on() && cycle - previous >= expire_after(s.progress_count[slot] > 1) - 16 &&
-                       s.nacks_since(slot, previous) >= int'(retries[3:0]);
+        s.race[slot] = racing;
       end
     endfunction
 
@@ -639,7 +696,7 @@ package rsm_ref_model;
       // a timeout NACK of a message in the old window may still be on its way
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (s.open[slot]) begin
-          s.ended_at[int'(s.tag[slot])] = it.cycle;
+          note_nack_room(s, slot, it.cycle);
         end
       end
       // credits before INIT_DONE are the old connection's: each proves one retirement, and the rest are gone
@@ -733,30 +790,28 @@ package rsm_ref_model;
       rsm_peer s;
       bit [15:0] offset;
       int slot;
+      longint limit;
       s = peers[peer];
       offset = e.msn - s.head;
       slot = int'(e.msn) % SLOTS;
       if (!timeouts_on()) begin
         error($sformatf("peer %0d: timeout NACK for msn %0d while timeouts are off", peer, e.msn));
       end else if (offset < SLOTS && s.open[slot] && s.tag[slot] == e.msn) begin
-        if (s.complete[slot]) begin
-          if (e.cycle - s.completed_at[slot] > tmo_slack) begin
-            error($sformatf("peer %0d: timeout NACK for msn %0d, complete since cycle %0d", peer, e.msn,
-                            s.completed_at[slot]));
-          end
-        end else if (e.cycle - s.last_progress(slot, e.cycle - 32) < nack_after(s.packet_before(slot, e.cycle - 32)))
-        begin
-          error($sformatf("peer %0d: timeout NACK for msn %0d only %0d cycles after its last progress", peer, e.msn,
-                          e.cycle - s.last_progress(slot, e.cycle - 32)));
-        end else if (s.nack_at[slot].size() > 0 &&
-                     s.nack_at[slot][s.nack_at[slot].size() - 1] > s.last_progress(slot, e.cycle - 32) &&
-                     e.cycle - s.nack_at[slot][s.nack_at[slot].size() - 1] < longint'(timeout[7:0]) * SWEEP_CYCLES - 16)
-        begin
-          error($sformatf("peer %0d: timeout NACKs for msn %0d only %0d cycles apart", peer, e.msn,
-                          e.cycle - s.nack_at[slot][s.nack_at[slot].size() - 1]));
+        // a NACK may wait in the event queue for any time, so it is judged against the stall before its visit
+        limit = s.complete[slot] ? s.completed_at[slot] + 32 : e.cycle;
+        if (s.nack_at[slot].size() >= nacks_possible(s, slot, limit)) begin
+          error($sformatf("peer %0d: timeout NACK %0d for msn %0d, last progress at cycle %0d%s", peer,
+                          s.nack_at[slot].size() + 1, e.msn, s.last_progress(slot, e.cycle),
+                          s.complete[slot] ? $sformatf(", complete since cycle %0d", s.completed_at[slot]) :
+                          string'("")));
         end
         s.nack_at[slot].push_back(e.cycle);
-      end else if (!(s.ended_at.exists(int'(e.msn)) && e.cycle - s.ended_at[int'(e.msn)] <= tmo_slack)) begin
+      end else if (s.nack_room.exists(int'(e.msn)) && s.nack_room[int'(e.msn)] > 0) begin
+        s.nack_room[int'(e.msn)]--;
+        if (s.nack_owed.exists(int'(e.msn)) && s.nack_owed[int'(e.msn)] > 0) begin
+          s.nack_owed[int'(e.msn)]--;
+        end
+      end else begin
         error($sformatf("peer %0d: timeout NACK for msn %0d, which is not waiting (head %0d)", peer, e.msn, s.head));
       end
     endfunction
@@ -794,6 +849,12 @@ package rsm_ref_model;
         end
         if (s.credits != s.retirements) begin
           error($sformatf("peer %0d: %0d message credits for %0d retired messages", p, s.credits, s.retirements));
+        end
+        foreach (s.nack_owed[msn]) begin
+          if (s.nack_owed[msn] > 0) begin
+            error($sformatf("peer %0d: msn %0d expired after %0d timeout NACKs, RETRIES is %0d", p, msn,
+                            int'(retries[3:0]) - s.nack_owed[msn], retries[3:0]));
+          end
         end
       end
     endfunction

@@ -2870,7 +2870,6 @@ module rsm_tb;
 
     // engine credits withheld, then half rate
     credit_permille = 0;
-    model.tmo_slack = 4000;
     start = cycle;
     taken = accepted_total;
     last_taken = accepted_total;
@@ -2894,7 +2893,6 @@ module rsm_tb;
     credit_permille = 1000;
     stop_traffic();
     quiesce("backpressure");
-    model.tmo_slack = 64;
     check_registers("backpressure");
 
     // each slice alone takes one descriptor every other cycle
