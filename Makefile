@@ -37,11 +37,11 @@ CLOCKS_rsm_top = clk axi_clk
 # A stage depends on the stamp of its inputs, which is rewritten only when a sum changes, so an edit that leaves
 # every input as it was reruns nothing.
 # $(call stamp,FILES,TEXT)
+# Each call writes its own temporary file, because make signoff runs lanes that stamp the same inputs at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $@ changed"; fi
 endef
 
 FORCE:
