@@ -379,7 +379,12 @@ build              function                     notes
 ``rsm_slice_eco``  adds the length check        tag alias present; release 1.0
 ``rsm_slice_eco2`` adds the coverage tag clear  tag alias closed; issue held after expiries;
                                                 release 1.1
+``rsm_slice_eco3`` adds the re-read slot turn   made in metal from spare cells; retirement wait
+                                                bound 149 (row C4); release 2.0 once signed off
 ================== ============================ =================================================
+
+Until release 2.0 is signed off, ``rsm_slice_eco2`` of release 1.1 is the
+slice to take. The builds of release 2.0 share its outline, pins and budgets.
 
 All three share outline, pins and budgets, and each top build differs from the
 frozen top only in the slice views and GDS that it merges.
