@@ -89,11 +89,12 @@ report_timing_summary
 # REPAIR ON EXTRACTED WIRES
 # The top's scan inputs reach AXI flops first in their chains, clocked later than the port reference.
 # Their hold read up to 40 ps worse on the extracted wires than on the global routes, so what misses
-# after detailed routing is repaired on the extracted wires and routed again.
-set worst [expr {min([worst_setup_ps], 1e12 * [sta::worst_slack_scene [sta::find_scene slow] min], \
-  1e12 * [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$worst < 0} {
-  repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+# after detailed routing is repaired on the extracted wires and routed again. Hold is held to 10 ps, since
+# the ECO levels' goals allow 5 ps below the base and sign-off's figure reads up to 1 ps off this one.
+set worst_hold [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set worst [expr {min([worst_setup_ps], $worst_hold)}]
+if {$worst < 0 || $worst_hold < 10} {
+  repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $drc_file]
   extract_parasitics -for_timing
   report_timing_summary
