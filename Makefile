@@ -781,6 +781,7 @@ $(FAIRNESS_DIR)/verilator/bench: $(FAIRNESS_DIR)/files.f
 	$(call verilate,$<,$(FAIRNESS_DIR))
 
 retire-fairness-fails: $(FAIRNESS_DIR)/verilator/bench
+	mkdir -p $(CHECK_DIR)
 	$(call expect_failure,retire-fairness FAIRNESS_BENCH=$(FAIRNESS_DIR)/verilator/bench FAIRNESS_LOG=$(CHECK_DIR)/retire_fairness_eco2.log,RETIRE FAIRNESS FAILED,$(CHECK_DIR)/retire_fairness_eco2.out)
 	grep -m 3 "BENCH FAIL" $(CHECK_DIR)/retire_fairness_eco2.log
 

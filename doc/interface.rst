@@ -513,8 +513,8 @@ The third ECO build keeps a turn bit (``turn_q``, reset 0):
   neither has.
 
 A message waiting with its data in slot 1 is therefore passed at most once
-by slot 0 (by a read already sent), and a message in slot 0 is never passed
-by slot 1. Once the head message of a peer is complete, its slice retires at
+by slot 0 (by a read already sent), and a message that holds its length in
+slot 0 is never passed by one that fills slot 1 after it. Once the head message of a peer is complete, its slice retires at
 most 149 messages of other peers before it, provided no peer of the slice is
 initialised meanwhile. This is the sum of section Retirement with the 252
 passes through the other slot cut to one: 128 for two rounds of grants, 20 for
