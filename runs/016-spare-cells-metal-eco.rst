@@ -71,7 +71,56 @@ One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a new clone of commit
 ``b270889`` with an empty build folder. Its final DEFs equal the dev build's
 byte for byte.
 
-RESULTS
+Verdicts (``--record``, so no level is held to the release bars):
+
+::
+
+    SIGNOFF PASS rsm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rsm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL rsm_slice_eco (not signed off): 28 passed; failed: goals
+            fail hold_slack_ns: 0.003947 (at least 0.005)
+    SIGNOFF FAIL rsm_top_eco (not signed off): 28 passed; failed: levels, goals
+            fail rsm_slice: build/signoff/rsm_slice_eco/report.json says FAIL
+            fail setup_slack_ns: 0.085915 (at least 0.094)
+    SIGNOFF PASS rsm_slice_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    LATER
+
+Figures of the sign-off command, against run 015 (the release 1.1 base):
+
+=================== ================= ================= ============ ============ ========
+level               setup ps (015)    hold ps (015)     cell um2     placed       mutants
+=================== ================= ================= ============ ============ ========
+``rsm_slice``       +27.7 (+21.8)     +4.45 (+10.3)     4,685.2      29,610       100 / 90
+``rsm_top``         +85.9 (+99.3)     +11.0 (+9.6)      2,990.9      16,648       100 / 95
+``rsm_slice_eco``   +27.6 (+19.6)     +3.95 (+10.3)     4,734.7      29,935       100 / 90
+``rsm_top_eco``     +85.9 (+99.3)     +11.0 (+9.6)      2,990.9      16,648       96.7 / 95
+``rsm_slice_eco2``  +27.9 (+21.4)     +5.47 (+8.7)      4,877.4      31,013       100 / 90
+=================== ================= ================= ============ ============ ========
+
+The length-check ECO added 325 cells (329 in run 015) and removed none (6),
+and sign-off counted 573 rerouted nets (536 at the stage); its frozen check,
+with the single exception ``eco_*``, passed. The tag clear added 1,078 cells
+and rerouted 1,656 nets. Neither used or moved a spare (``spares_touched 0``).
+
+Causes of the two misses:
+
+* Hold. The slice's worst hold at FF is ``scan_in[0]`` into the first flop of
+  chain 0 (+4.4 ps), and the route stage repaired hold only below 0 ps. The
+  ECO levels' goals allow 5 ps below the frozen slice's +10.3 ps of release
+  1.1. The route stage now repairs hold on the extracted wires whenever it is
+  under 10 ps. On the dev build of that commit sign-off reads the length-check
+  slice at +13.1 ps hold and +28.4 ps setup, and the third ECO slice at +8.4
+  and +25.4 ps (``--only slack,frozen,equiv,rtl,goals``, all passed but the
+  figures that those checks do not measure). No clean run has checked it.
+* Setup at the top. One path sets it: ``re_credit`` into
+  ``u_ack_merge.engine_credit`` (+79.7 ps on the dev build, next worst +105.6
+  ps). The register's clock arrives 62 ps before the mean arrival that the
+  port delays count from. The revised slices reach their registers about
+  14 ps later, which the top's tree follows, and the top's register mean rose
+  from 363.8 to 381.3 ps at its tree stage. A top built without spares read
+  the same (+68.6 ps at its route stage against +70.1), and a trial that moved
+  port registers more than 20 ps before the mean to later leaves at the tree
+  stage found none on the stage's estimate. Neither trial was kept.
 
 Open after this run
 -------------------

@@ -32,3 +32,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 015,rsm_top_eco,signoff,99.3,0,9.6,0,0,2952.4,,16475,change goals of 0 put back; --release PASS
 015,rsm_slice_eco2,signoff,21.4,0,8.7,0,0,4828.5,54.24,30496,tag-clear ECO on the length-check slice; --release PASS
 015,rsm_top_eco2,signoff,99.3,0,9.6,0,0,2952.4,,16475,frozen top with the tag-clear slice; --release PASS
+016,rsm_slice,signoff,27.7,0,4.45,0,0,4685.2,53.28,29610,spare cells in the base (38 groups); --record PASS
+016,rsm_top,signoff,85.9,0,11.0,0,0,2990.9,,16648,spare cells (23 groups); --record PASS
+016,rsm_slice_eco,signoff,27.6,0,3.95,0,0,4734.7,,29935,length check on the revised base; FAIL goals (hold)
+016,rsm_top_eco,signoff,85.9,0,11.0,0,0,2990.9,,16648,FAIL goals (setup 94) and levels
+016,rsm_slice_eco2,signoff,27.9,0,5.47,0,0,4877.4,,31013,tag clear on the revised base; --record PASS

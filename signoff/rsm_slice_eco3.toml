@@ -21,7 +21,7 @@ reason = "the patch rewires spare cells of the base: their tie inputs are freed,
 # ECO TARGETS
 # The reasons are in the run record of the metal-only ECO: no cell added, removed, moved or resized, the nets of
 # the patch and the ones whose loads it takes, and timing at most 5 ps (setup) and 3 ps (hold) below the
-# tag-clear slice.
+# tag-clear slice on the revised base (+27.9 ps and +5.47 ps in run 016).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,11 +44,11 @@ max = 120
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0164
+min = 0.0229
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0057
+min = 0.0025
 
 [files]
 synth = "build/rsm_slice_eco3/synth.v"
