@@ -68,8 +68,16 @@ Run 016
 -------
 
 One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a new clone of commit
-``b270889`` with an empty build folder. Its final DEFs equal the dev build's
-byte for byte.
+``b270889`` with an empty build folder. It took 3 h 28 min (12,476 s) and
+ended with exit 2 on the five failing levels. Its final DEFs equal the dev
+build's byte for byte. Every layout, own check and simulation step passed,
+among them the floorplan, placement, targets and scan shift checks with their
+spare rules, flat timing of all three ECO tops, the views check, the bench of
+all four builds in Verilator, ``tag-alias-fails`` and
+``retire-fairness-fails``. An earlier start on the dev build was stopped: two
+simulation lanes stamped the same patched copy at once and one failed on a
+missing temporary file, so stamps now write temporary files of their own.
+``runs/signoff.csv`` holds this run's figures.
 
 Verdicts (``--record``, so no level is held to the release bars):
 
@@ -87,7 +95,9 @@ Verdicts (``--record``, so no level is held to the release bars):
             fail setup_slack_ns: 0.085915 (at least 0.094)
     SIGNOFF FAIL rsm_slice_eco3 (not signed off): 28 passed; failed: goals
             fail hold_slack_ns: 0.005451 (at least 0.0057)
-    TOPECO3
+    SIGNOFF FAIL rsm_top_eco3 (not signed off): 28 passed; failed: levels, goals
+            fail rsm_slice: build/signoff/rsm_slice_eco3/report.json says FAIL
+            fail setup_slack_ns: 0.085915 (at least 0.094)
 
 Figures of the sign-off command, against run 015 (the release 1.1 base):
 
@@ -141,4 +151,10 @@ Causes of the two misses:
 Open after this run
 -------------------
 
-OPEN
+* The ECO slices' hold goals: fixed at the route stage after this run, seen
+  on the dev build only.
+* The ECO tops' setup goal of +94 ps against the revised top's +85.9 ps. Two
+  trials did not move its one limiting path; it needs one more attempt, or
+  stands as a listed miss after a third.
+* No ``--release`` run, so no level of release 2.0 is signed off.
+* CI was not run locally after these changes.

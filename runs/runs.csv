@@ -38,3 +38,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 016,rsm_top_eco,signoff,85.9,0,11.0,0,0,2990.9,,16648,FAIL goals (setup 94) and levels
 016,rsm_slice_eco2,signoff,27.9,0,5.47,0,0,4877.4,,31013,tag clear on the revised base; --record PASS
 016,rsm_slice_eco3,signoff,26.5,0,5.45,0,0,4877.4,,31013,metal-only slot turn in 14 spares; FAIL goals (hold, stale reference)
+016,rsm_top_eco3,signoff,85.9,0,11.0,0,0,2990.9,,16648,frozen top with the metal-only slice; FAIL goals (setup 94) and levels
