@@ -232,10 +232,11 @@ CHECK_FLOORPLAN_DB ?= $(BUILD)/$(LEVEL)/$(DB_$(CHECK_STAGE)).odb
 CHECK_FLOORPLAN_LOG ?= check_floorplan
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan: $(CHECK_FLOORPLAN_DB)
-	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,$(CHECK_FLOORPLAN_LOG),STAGE_DB=$<)
+	$(call layout_script,$(LEVEL),scripts/check_floorplan.tcl,$(CHECK_FLOORPLAN_LOG),STAGE_DB=$< STAGE=$(CHECK_STAGE))
 
 # Bad slice: the bitmap unmirrored, ack_valid moved to the east end, one flop cut out of its chain, and an
-# unused spare gate reading a functional net.
+# unused spare gate reading a functional net. Then the placed slice given as a stitched one, which must not
+# hold spares yet.
 FLOORPLAN_BAD = $(CHECK_DIR)/bad/floorplan
 check-floorplan-fails: $(BUILD)/rsm_slice/$(DB_place).odb
 	mkdir -p $(FLOORPLAN_BAD)
@@ -246,6 +247,9 @@ check-floorplan-fails: $(BUILD)/rsm_slice/$(DB_place).odb
 	grep "FAIL pins: ack_data starts west" $(PLACE_BAD_LOGS)/bad_floorplan.log
 	grep "FAIL chains: chain" $(PLACE_BAD_LOGS)/bad_floorplan.log
 	grep "FAIL spares: unused spare" $(PLACE_BAD_LOGS)/bad_floorplan.log
+	$(call expect_failure,check-floorplan LEVEL=rsm_slice CHECK_STAGE=scan_stitch \
+	  CHECK_FLOORPLAN_DB=$< CHECK_FLOORPLAN_LOG=bad_floorplan_stage,FLOORPLAN CHECK FAILED,$(FLOORPLAN_BAD)/stage.out)
+	grep "FAIL spares: .* before the placement stage" $(PLACE_BAD_LOGS)/bad_floorplan_stage.log
 
 # EQUIVALENCE
 # The last placed netlist against the RTL, in functional mode.

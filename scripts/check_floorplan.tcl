@@ -702,7 +702,17 @@ foreach inst [$block getInsts] {
 }
 set least_groups(rsm_slice) 30
 set least_groups(rsm_top) 15
-if {[dict size $spare_groups] < $least_groups($level)} {
+# The placement stage inserts the groups after its setup repair, so a database of an earlier stage (STAGE, as
+# make names it) must hold none, and one of placement or later at least the plan's count.
+if {![info exists ::env(STAGE)]} {
+  fail spares "STAGE is not set, so the spare rule cannot tell whether the groups should be in yet"
+} elseif {[lsearch -exact {floorplan scan_replace power_grid global_place scan_stitch} $::env(STAGE)] >= 0} {
+  if {[dict size $spare_groups]} {
+    fail spares "[dict size $spare_groups] spare groups before the placement stage inserts them ($::env(STAGE))"
+  } else {
+    pass spares "none at stage $::env(STAGE), before the placement stage inserts them"
+  }
+} elseif {[dict size $spare_groups] < $least_groups($level)} {
   fail spares "[dict size $spare_groups] spare groups, the plan asks for at least $least_groups($level)"
 } elseif {!$spare_faults} {
   pass spares "[dict size $spare_groups] groups, [dict size $unused_spares] unused spares all tied"
