@@ -517,6 +517,10 @@ check-scan-shift-fails: $(FINAL_NETLIST_rsm_top)
 	python3 tests/cases/check_scan_shift/break_chain.py --mode cut --netlist $(BUILD)/rsm_top/rsm_top.v --out $(CHECK_DIR)/bad/rsm_top.v
 	$(call expect_failure,scan-shift LEVEL=rsm_top SCAN_NETLIST=$(CHECK_DIR)/bad/rsm_top.v \
 	  SCAN_LOG=$(CHECK_DIR)/bad/scan_shift_rsm_top.log,SCAN SHIFT FAILED,$(CHECK_DIR)/bad/scan_shift_rsm_top.out)
+	python3 tests/cases/check_scan_shift/unlink_spare.py --netlist $(BUILD)/rsm_slice/rsm_slice.v --out $(CHECK_DIR)/bad/rsm_slice_spare.v
+	$(call expect_failure,scan-shift LEVEL=rsm_slice SCAN_NETLIST=$(CHECK_DIR)/bad/rsm_slice_spare.v \
+	  SCAN_LOG=$(CHECK_DIR)/bad/scan_shift_rsm_slice_spare.log,SCAN SHIFT FAILED,$(CHECK_DIR)/bad/scan_shift_rsm_slice_spare.out)
+	grep "FAIL chains: .* flops shifted through" $(CHECK_DIR)/bad/scan_shift_rsm_slice_spare.out
 
 # Four-state outputs after reset, on the RTL, the synthesized and the final netlist
 XPROP_VIEW ?= rtl
