@@ -91,10 +91,18 @@ report_timing_summary
 # Their hold read up to 40 ps worse on the extracted wires than on the global routes, so what misses
 # after detailed routing is repaired on the extracted wires and routed again. Hold is held to 10 ps, since
 # the ECO levels' goals allow 5 ps below the base and sign-off's figure reads up to 1 ps off this one.
+# The top's setup is aimed at 100 ps. Its ECO levels keep its layout, and their goal of 94 ps holds them within
+# 5 ps of the release it was set on. Its least setup is an input with a least port delay of 0, re_credit into
+# u_ack_merge.engine_credit, whose register meets hold only through hold buffers. On the dev build the repair on
+# the extracted wires sized two cells down, swapped the threshold of three and the pins of one, and sign-off's
+# setup of the top went from +79.7 to +104.5 ps, with hold at +10.9 ps.
+set setup_target(rsm_slice) 0
+set setup_target(rsm_top) 100
+set setup_margin(rsm_slice) 5
+set setup_margin(rsm_top) 100
 set worst_hold [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-set worst [expr {min([worst_setup_ps], $worst_hold)}]
-if {$worst < 0 || $worst_hold < 10} {
-  repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+if {[worst_setup_ps] < $setup_target($level) || $worst_hold < 10} {
+  repair_routed_timing -setup_margin $setup_margin($level) -hold_margin 10 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -output_drc $drc_file]
   extract_parasitics -for_timing
   report_timing_summary
