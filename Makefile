@@ -189,7 +189,7 @@ $(BUILD)/rsm_top/budgets.rpt:
 .PHONY: picture
 picture: $(BUILD)/$(LEVEL)/$(DB_finish).def
 	mkdir -p $(BUILD)/$(LEVEL)/logs
-	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(DB_finish) \
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD)/$(LEVEL) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(DB_finish) PICTURE_SPARES=1 \
 	  openroad -exit -threads $(THREADS) flow/picture.tcl > $(BUILD)/$(LEVEL)/logs/picture.log 2>&1
 
 # A placed stage as DEF for sign-off's early run, and as a netlist without scan outputs for equivalence.
