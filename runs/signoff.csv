@@ -7,16 +7,16 @@ rsm_slice,bench_loaded_ack_latency_max,30
 rsm_slice,bench_loaded_ack_latency_p99,25
 rsm_slice,bench_retire_wait_cycles,8096
 rsm_slice,bench_retire_wait_retirements,134
-rsm_slice,cell_area_um2,4685.18
+rsm_slice,cell_area_um2,4732.55
 rsm_slice,core_area_um2,14907.3
 rsm_slice,die_area_um2,15200.4
 rsm_slice,excepted_endpoints,121
 rsm_slice,exceptions,4
-rsm_slice,hold_slack_ns,0.00445
+rsm_slice,hold_slack_ns,0.013101
 rsm_slice,max_delays_ns,0.81
 rsm_slice,period_ns,0.96
 rsm_slice,power_mw,30.2323
-rsm_slice,setup_slack_ns,0.027736
+rsm_slice,setup_slack_ns,0.026332
 rsm_slice,synth_cells,25248
 rsm_slice,timed_endpoints,25312
 rsm_slice,wire_length_um,272883
@@ -28,15 +28,15 @@ rsm_slice_eco,bench_loaded_ack_latency_max,30
 rsm_slice_eco,bench_loaded_ack_latency_p99,25
 rsm_slice_eco,bench_retire_wait_cycles,8096
 rsm_slice_eco,bench_retire_wait_retirements,134
-rsm_slice_eco,cell_area_um2,4734.71
+rsm_slice_eco,cell_area_um2,4781.5
 rsm_slice_eco,core_area_um2,14907.3
 rsm_slice_eco,die_area_um2,15200.4
 rsm_slice_eco,excepted_endpoints,0
 rsm_slice_eco,exceptions,2
-rsm_slice_eco,hold_slack_ns,0.003947
+rsm_slice_eco,hold_slack_ns,0.013101
 rsm_slice_eco,period_ns,0.96
 rsm_slice_eco,power_mw,30.2747
-rsm_slice_eco,setup_slack_ns,0.027599
+rsm_slice_eco,setup_slack_ns,0.028435
 rsm_slice_eco,synth_cells,25304
 rsm_slice_eco,timed_endpoints,25508
 rsm_slice_eco,wire_length_um,276691
@@ -56,15 +56,15 @@ rsm_slice_eco2,bench_loaded_ack_latency_max,30
 rsm_slice_eco2,bench_loaded_ack_latency_p99,25
 rsm_slice_eco2,bench_retire_wait_cycles,8096
 rsm_slice_eco2,bench_retire_wait_retirements,134
-rsm_slice_eco2,cell_area_um2,4877.42
+rsm_slice_eco2,cell_area_um2,4923.88
 rsm_slice_eco2,core_area_um2,14907.3
 rsm_slice_eco2,die_area_um2,15200.4
 rsm_slice_eco2,excepted_endpoints,0
 rsm_slice_eco2,exceptions,2
-rsm_slice_eco2,hold_slack_ns,0.005468
+rsm_slice_eco2,hold_slack_ns,0.008407
 rsm_slice_eco2,period_ns,0.96
 rsm_slice_eco2,power_mw,30.6171
-rsm_slice_eco2,setup_slack_ns,0.027875
+rsm_slice_eco2,setup_slack_ns,0.027216
 rsm_slice_eco2,synth_cells,25940
 rsm_slice_eco2,timed_endpoints,26100
 rsm_slice_eco2,wire_length_um,287458
@@ -84,15 +84,15 @@ rsm_slice_eco3,bench_loaded_ack_latency_max,30
 rsm_slice_eco3,bench_loaded_ack_latency_p99,25
 rsm_slice_eco3,bench_retire_wait_cycles,8052
 rsm_slice_eco3,bench_retire_wait_retirements,129
-rsm_slice_eco3,cell_area_um2,4877.42
+rsm_slice_eco3,cell_area_um2,4923.88
 rsm_slice_eco3,core_area_um2,14907.3
 rsm_slice_eco3,die_area_um2,15200.4
 rsm_slice_eco3,excepted_endpoints,0
 rsm_slice_eco3,exceptions,2
-rsm_slice_eco3,hold_slack_ns,0.005451
+rsm_slice_eco3,hold_slack_ns,0.0084
 rsm_slice_eco3,period_ns,0.96
 rsm_slice_eco3,power_mw,30.619
-rsm_slice_eco3,setup_slack_ns,0.026509
+rsm_slice_eco3,setup_slack_ns,0.025422
 rsm_slice_eco3,synth_cells,26145
 rsm_slice_eco3,timed_endpoints,26104
 rsm_slice_eco3,wire_length_um,287711
@@ -104,16 +104,16 @@ rsm_top,bench_loaded_ack_latency_max,30
 rsm_top,bench_loaded_ack_latency_p99,25
 rsm_top,bench_retire_wait_cycles,8096
 rsm_top,bench_retire_wait_retirements,134
-rsm_top,cell_area_um2,2990.93
+rsm_top,cell_area_um2,3131.62
 rsm_top,core_area_um2,18639.9
 rsm_top,die_area_um2,89145.8
 rsm_top,excepted_endpoints,16
 rsm_top,exceptions,6
-rsm_top,hold_slack_ns,0.010952
+rsm_top,hold_slack_ns,0.010948
 rsm_top,max_delays_ns,0.96
 rsm_top,period_ns,0.96
 rsm_top,power_mw,146.607
-rsm_top,setup_slack_ns,0.085915
+rsm_top,setup_slack_ns,0.104491
 rsm_top,synth_cells,11885
 rsm_top,timed_endpoints,21278
 rsm_top,wire_length_um,263878
@@ -125,16 +125,16 @@ rsm_top_eco,bench_loaded_ack_latency_max,30
 rsm_top_eco,bench_loaded_ack_latency_p99,25
 rsm_top_eco,bench_retire_wait_cycles,8096
 rsm_top_eco,bench_retire_wait_retirements,134
-rsm_top_eco,cell_area_um2,2990.93
+rsm_top_eco,cell_area_um2,3131.62
 rsm_top_eco,core_area_um2,18639.9
 rsm_top_eco,die_area_um2,89145.8
 rsm_top_eco,excepted_endpoints,16
 rsm_top_eco,exceptions,6
-rsm_top_eco,hold_slack_ns,0.010952
+rsm_top_eco,hold_slack_ns,0.010948
 rsm_top_eco,max_delays_ns,0.96
 rsm_top_eco,period_ns,0.96
 rsm_top_eco,power_mw,146.777
-rsm_top_eco,setup_slack_ns,0.085915
+rsm_top_eco,setup_slack_ns,0.104491
 rsm_top_eco,synth_cells,11885
 rsm_top_eco,timed_endpoints,21278
 rsm_top_eco,wire_length_um,263878
@@ -154,16 +154,16 @@ rsm_top_eco2,bench_loaded_ack_latency_max,30
 rsm_top_eco2,bench_loaded_ack_latency_p99,25
 rsm_top_eco2,bench_retire_wait_cycles,8096
 rsm_top_eco2,bench_retire_wait_retirements,134
-rsm_top_eco2,cell_area_um2,2990.93
+rsm_top_eco2,cell_area_um2,3131.62
 rsm_top_eco2,core_area_um2,18639.9
 rsm_top_eco2,die_area_um2,89145.8
 rsm_top_eco2,excepted_endpoints,16
 rsm_top_eco2,exceptions,6
-rsm_top_eco2,hold_slack_ns,0.010952
+rsm_top_eco2,hold_slack_ns,0.010948
 rsm_top_eco2,max_delays_ns,0.96
 rsm_top_eco2,period_ns,0.96
 rsm_top_eco2,power_mw,148.147
-rsm_top_eco2,setup_slack_ns,0.085915
+rsm_top_eco2,setup_slack_ns,0.104491
 rsm_top_eco2,synth_cells,11885
 rsm_top_eco2,timed_endpoints,21278
 rsm_top_eco2,wire_length_um,263878
@@ -183,16 +183,16 @@ rsm_top_eco3,bench_loaded_ack_latency_max,30
 rsm_top_eco3,bench_loaded_ack_latency_p99,25
 rsm_top_eco3,bench_retire_wait_cycles,8052
 rsm_top_eco3,bench_retire_wait_retirements,129
-rsm_top_eco3,cell_area_um2,2990.93
+rsm_top_eco3,cell_area_um2,3131.62
 rsm_top_eco3,core_area_um2,18639.9
 rsm_top_eco3,die_area_um2,89145.8
 rsm_top_eco3,excepted_endpoints,16
 rsm_top_eco3,exceptions,6
-rsm_top_eco3,hold_slack_ns,0.010952
+rsm_top_eco3,hold_slack_ns,0.010948
 rsm_top_eco3,max_delays_ns,0.96
 rsm_top_eco3,period_ns,0.96
 rsm_top_eco3,power_mw,148.154
-rsm_top_eco3,setup_slack_ns,0.085915
+rsm_top_eco3,setup_slack_ns,0.104491
 rsm_top_eco3,synth_cells,11885
 rsm_top_eco3,timed_endpoints,21278
 rsm_top_eco3,wire_length_um,263878

@@ -21,7 +21,8 @@ reason = "the patch rewires spare cells of the base: their tie inputs are freed,
 # ECO TARGETS
 # The reasons are in the run record of the metal-only ECO: no cell added, removed, moved or resized, the nets of
 # the patch and the ones whose loads it takes, and timing at most 5 ps (setup) and 3 ps (hold) below the
-# tag-clear slice on the revised base (+27.9 ps and +5.47 ps in run 016).
+# tag-clear slice on the revised base: +27.22 ps and +8.41 ps once the route stage repairs hold under 10 ps (record
+# runs of placement and slack at commit 618eed1; run 016, before that repair, read +27.9 ps and +5.47 ps).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,11 +45,11 @@ max = 120
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0229
+min = 0.02222
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0025
+min = 0.00541
 
 [files]
 synth = "build/rsm_slice_eco3/synth.v"
