@@ -474,6 +474,24 @@ top (edge 8 to 9) ends at the ``re_tx`` register. The macros' 50 ps hold on
 every input asks for hold buffers at their pins at every corner, and the
 keep-outs leave room for them.
 
+The ECO levels keep their base's layout, so the base carries their timing
+goals. After detailed routing, the route stage repairs on the extracted wires
+until the slice's hold is at least 10 ps (the ECO slices' goals allow 3 to
+5 ps below their base, and sign-off reads up to 1 ps off the stage's figure)
+and the top's setup at least 100 ps (the ECO tops' goal is 94 ps). The top's
+least setup is ``re_credit`` into ``u_ack_merge.engine_credit``. The port has
+a least delay of 0, so its register meets hold at FF only through hold
+buffers, which cost about twice at SS what they give at FF (69 ps against
+33 ps for the two on it). The derates also act on the whole clock latency of
+both the reference register and the capturing one, with no credit for their
+common path: at SS the reference's late arrival and the register's early one
+were 62 ps apart, of which their mean arrivals made 7 ps (sign-off's slack
+run and its parasitics on the working build of ``90017e1``). On the revised base of release 2.0 the path read +85.9 ps (run 016).
+Two trials did not move it: a top without spares, and moving early port
+registers to later leaves at the tree stage. The repair with the 100 ps aim
+sized two cells down, swapped the threshold of three and the pins of one, and
+brought it to +104.5 ps (record runs on the working build of ``618eed1``).
+
 Protocol models
 ---------------
 
