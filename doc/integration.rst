@@ -369,8 +369,9 @@ A metal-only fix is made as the third ECO was:
 Which slice to take
 ~~~~~~~~~~~~~~~~~~~
 
-Chip integration takes ``rsm_slice_eco2``, in all four instances, with
-``rsm_top_eco2``. The three slice builds differ only inside the slice:
+Chip integration takes ``rsm_slice_eco3``, in all four instances, with
+``rsm_top_eco3`` (release 2.0). The four slice builds differ only inside the
+slice:
 
 ================== ============================ =================================================
 build              function                     notes
@@ -380,14 +381,16 @@ build              function                     notes
 ``rsm_slice_eco2`` adds the coverage tag clear  tag alias closed; issue held after expiries;
                                                 release 1.1
 ``rsm_slice_eco3`` adds the re-read slot turn   made in metal from spare cells; retirement wait
-                                                bound 149 (row C4); release 2.0 once signed off
+                                                bound 149 (row C4); release 2.0
 ================== ============================ =================================================
 
-Until release 2.0 is signed off, ``rsm_slice_eco2`` of release 1.1 is the
-slice to take. The builds of release 2.0 share its outline, pins and budgets.
-
-All three share outline, pins and budgets, and each top build differs from the
-frozen top only in the slice views and GDS that it merges.
+Release 2.0 revised the base layers of every build to carry the spare cells,
+so its four slice builds share one outline, pin placement and set of budgets,
+but their layouts are not those of releases 1.0 and 1.1. ``rsm_slice_eco3``
+shares every cell's place and the base layers with ``rsm_slice_eco2`` of
+release 2.0, and differs from it in the metal of the 29 nets that the fix
+rerouted. Each top build differs from the frozen top only in the slice views
+and GDS that it merges.
 
 What rests on estimates or was not run
 --------------------------------------
@@ -400,8 +403,10 @@ What rests on estimates or was not run
 * The antenna check has nothing to judge, because the kit has no antenna
   rules.
 * The slice's budgets hold on the routed top of run 010 and on its rebuilds
-  in runs 013 and 014, which gave the same least margin (5.7 ps). Another top
-  layout needs ``make check-budgets`` before the views are reused.
+  in runs 013 and 014, which gave the same least margin (5.7 ps), and on the
+  revised top of release 2.0 (run 017, least margin 8.5 ps, ``tok_rsp_head``
+  at FF). Another top layout needs ``make check-budgets`` before the views are
+  reused.
 * The ECO stage's fallback for a router stop on a pin without access has run
   only when forced (``make eco-retry-probe``, run 014's record). It routed
   clean and met timing, but rerouted 2,504 nets, over the ECO's own target of

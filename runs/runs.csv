@@ -39,3 +39,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 016,rsm_slice_eco2,signoff,27.9,0,5.47,0,0,4877.4,,31013,tag clear on the revised base; --record PASS
 016,rsm_slice_eco3,signoff,26.5,0,5.45,0,0,4877.4,,31013,metal-only slot turn in 14 spares; FAIL goals (hold, stale reference)
 016,rsm_top_eco3,signoff,85.9,0,11.0,0,0,2990.9,,16648,frozen top with the metal-only slice; FAIL goals (setup 94) and levels
+017,rsm_slice,signoff,26.3,0,13.1,0,0,4732.6,53.60,30169,route stage repairs hold under 10 ps; --release PASS
+017,rsm_top,signoff,104.5,0,10.9,0,0,3131.6,,18434,route stage aims top setup at 100 ps; --release PASS
+017,rsm_slice_eco,signoff,28.4,0,13.1,0,0,4781.5,53.93,30496,length check on the revised base; --release PASS
+017,rsm_top_eco,signoff,104.5,0,10.9,0,0,3131.6,,18434,setup goal 94 met; --release PASS
+017,rsm_slice_eco2,signoff,27.2,0,8.4,0,0,4923.9,54.88,31573,tag clear on the revised base; --release PASS
+017,rsm_top_eco2,signoff,104.5,0,10.9,0,0,3131.6,,18434,--release PASS
+017,rsm_slice_eco3,signoff,25.4,0,8.4,0,0,4923.9,54.88,31573,metal-only slot turn in 14 spares; goals from the new tag-clear slice; --release PASS
+017,rsm_top_eco3,signoff,104.5,0,10.9,0,0,3131.6,,18434,frozen top with the metal-only slice; --release PASS
