@@ -308,9 +308,15 @@ freeze. Each change to the RTL names its row.
        ready message in slot 1 can be passed by up to four messages of every
        other peer. This is why the bound is 400 rather than about 136.
      - low
-     - Open. Holding slot 0 while slot 1 is ready would tighten the bound but
-       puts a late signal on the grant path.
-     - ``+test=retire_fairness`` asserts the stated bound.
+     - Fixed in ``rsm_slice_eco3`` (release 2.0) by the re-read slot turn
+       (Interface page, section Re-read slot turn), bound 149, made in metal
+       from spare cells. Holding slot 0 on the grant itself put a late signal
+       on the grant path (-336 ps), so the turn holds back slot 0's re-read
+       request instead. The frozen, length-check and tag-clear builds keep
+       the bound of 400.
+     - ``+test=retire_fairness`` asserts the stated bound: 129 on the third
+       ECO build, 247 on the tag-clear build under the same test (``make
+       retire-fairness-fails``, run 017).
    * - C5
      - The slice's credit counts for acks, descriptors and completions wrap,
        rather than saturate, if a partner returns more credits than it was
@@ -552,7 +558,7 @@ changes a layout of release 1.0.
        base revision of release 2.0 the length check does the same behind
        ``eco_``, removes no cell, and its exception is ``eco_*``.
      - The frozen check of ``rsm_slice_eco2``, and of ``rsm_slice_eco`` on
-       the revised base (not yet run).
+       the revised base (passed in runs 016 and 017).
    * - L3
      - A clean ``make signoff`` of release 1.0 took 3 h 50 min, against 2 h
        32 min in run 014, at 472% average CPU. The faster simulator's compile
