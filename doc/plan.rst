@@ -729,6 +729,10 @@ level                 groups  cells   area (um2)  share of     reach (um)
 ``rsm_top`` own       23      345     42.6        1.4%         36 / 33.2
 ===================== ======= ======= =========== ============ =============
 
+The table gives the placement stage of run 016. On the routed layouts of run
+017 the targets check reads 1.45% and 1.33% of the cell area, since the route
+stage's hold buffers grew the rest.
+
 Every spare is marked dont_touch, so that repair neither sizes it nor splits
 its tie net, and its outputs are left open. The spare flops' clocks are tied
 too. Hung on the clock net, the slice's 76 spare flops raised its insertion
