@@ -729,9 +729,11 @@ level                 groups  cells   area (um2)  share of     reach (um)
 ``rsm_top`` own       23      345     42.6        1.4%         36 / 33.2
 ===================== ======= ======= =========== ============ =============
 
-The table gives the placement stage of run 016. On the routed layouts of run
-017 the targets check reads 1.45% and 1.33% of the cell area, since the route
-stage's hold buffers grew the rest.
+The table gives the placement stage's report of run 016. On the routed layouts
+of run 017 the targets check reads 68.7 um2, 1.45% of the cell area, in the
+slice and 41.6 um2, 1.33%, at the top. It counts only cells of class CORE,
+which leaves out the tie cells (class CORE TIELOW, 0.044 um2 each: 1.7 and
+1.0 um2).
 
 Every spare is marked dont_touch, so that repair neither sizes it nor splits
 its tie net, and its outputs are left open. The spare flops' clocks are tied
