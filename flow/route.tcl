@@ -41,6 +41,9 @@ estimate_parasitics -global_routing
 report_timing_summary
 
 # REPAIR ON GLOBAL ROUTES
+# The hold margin is how far the global-route estimate read above sign-off's hold at the fast corner on
+# release 2.0's routed layouts (95th percentile, 3.3 ps in the slice).
+set hold_margin_global_route 4
 # The top holds each slice pin to the cells' slew limit of 320 ps, which the slice's SDC does not set on its
 # ports. Port wires that run far across the slice are buffered against it here.
 if {$level eq "rsm_slice"} {
@@ -48,7 +51,7 @@ if {$level eq "rsm_slice"} {
 }
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin_global_route -hold_missed_only -hold_beyond 0
 detailed_placement
 check_placement
 global_connect
@@ -87,23 +90,19 @@ extract_parasitics -for_timing
 report_timing_summary
 
 # REPAIR ON EXTRACTED WIRES
-# The top's scan inputs reach AXI flops first in their chains, clocked later than the port reference.
-# Their hold read up to 40 ps worse on the extracted wires than on the global routes, so what misses
-# after detailed routing is repaired on the extracted wires and routed again. Hold is held to 10 ps, since
-# the ECO levels' goals allow 5 ps below the base and sign-off's figure reads up to 1 ps off this one.
-# The top's setup is aimed at 100 ps. Its ECO levels keep its layout, and their goal of 94 ps holds them within
-# 5 ps of the release it was set on. Its least setup is an input with a least port delay of 0, re_credit into
-# u_ack_merge.engine_credit, whose register meets hold only through hold buffers. On the dev build the repair on
-# the extracted wires sized two cells down, swapped the threshold of three and the pins of one, and sign-off's
-# setup of the top went from +79.7 to +104.5 ps, with hold at +10.9 ps.
-set setup_target(rsm_slice) 0
-set setup_target(rsm_top) 100
-set setup_margin(rsm_slice) 5
-set setup_margin(rsm_top) 100
+# What misses after detailed routing is repaired on the extracted wires and routed again. The hold margin is how
+# far these wires read above sign-off's hold at the fast corner, and in the slice also what flat timing loses
+# inside it. In the slice the extracted wires read every end within 3.6 ps of sign-off's parasitics, but sign-off
+# reads input ports up to 6 ps lower, because it takes the early clock arrival of the reference register
+# (desc_data[45] into its register: +7.4 ps here, +1.1 ps at sign-off). Flat timing read the slice's hold up to
+# 1.4 ps below its own. At the top the extracted wires read at most 5.2 ps above sign-off.
+set hold_margin(rsm_slice) 7
+set hold_margin(rsm_top) 6
+set setup_margin 5
 set worst_hold [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {[worst_setup_ps] < $setup_target($level) || $worst_hold < 10} {
-  repair_routed_timing -setup_margin $setup_margin($level) -hold_margin 10 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -output_drc $drc_file]
+if {[worst_setup_ps] < 0 || $worst_hold < $hold_margin($level)} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin($level) -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -hold_args [list -hold_missed_only -hold_beyond 0] -route_args [list -output_drc $drc_file]
   extract_parasitics -for_timing
   report_timing_summary
   set violations 0

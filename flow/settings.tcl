@@ -121,6 +121,25 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
   apply_derates
   apply_wire_rc
+  apply_eco_reserve
+}
+
+# THIRD ECO RESERVE
+# The metal-only third ECO puts spare gates into two paths of the tag-clear slice, and it can resize nothing.
+# Slot 0's sent flag gets an OAI21 and an INV (about 77 ps at SS). The re-read request of slot 0, which starts at
+# the coverage event registers and has some 400 ps of slack in the base, is joined through a NAND2 to the tag-clear
+# cone before the banks' address. The base's layout stages hold both 110 ps inside the period. Sign-off, the views
+# and the ECO stages read the SDC alone, without it.
+proc apply_eco_reserve {} {
+  global level
+  if {$level ne "rsm_slice" || [info exists ::env(SDC_FILE)]} return
+  set sent [get_pins -quiet {u_retire.g_slot\[0\].sent_q*/D}]
+  set events [get_cells -quiet {u_coverage.event_peer*}]
+  if {[llength $sent] != 1 || ![llength $events]} {
+    error "the third ECO reserve finds [llength $sent] sent flag pins and [llength $events] event registers"
+  }
+  set_max_delay 850 -to $sent
+  set_max_delay 850 -from $events -to [concat [all_registers] [get_cells -quiet {*u_macro}]]
 }
 
 # DERATES
