@@ -413,13 +413,33 @@ SIGNOFF_FLAGS ?=
 $(addprefix whole-,$(SIGNED_LEVELS)):
 	$(SIGNOFF) signoff/$(@:whole-%=%).toml $(SIGNOFF_FLAGS)
 
+# Leakage and total power of every level's whole run against release 2.0, read from the runs' reports
+POWER_REPORTS ?= $(BUILD)/signoff
+POWER_LEVELS ?= $(SIGNED_LEVELS)
+POWER_OUT ?= $(CHECK_DIR)/power.rpt
+
+.PHONY: power-report power-report-fails
+power-report:
+	mkdir -p $(dir $(POWER_OUT))
+	python3 scripts/power_report.py --reports $(POWER_REPORTS) $(POWER_LEVELS) | tee $(POWER_OUT)
+
+# Bad case: the slice's report without its two power figures
+POWER_BAD = $(CHECK_DIR)/bad/power
+power-report-fails:
+	mkdir -p $(POWER_BAD)/rsm_slice
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); [report['figures'].pop(name) for name in ('leakage_power_mw', 'power_mw')]; \
+	  json.dump(report, open(sys.argv[2], 'w'), indent=1)" $(BUILD)/signoff/rsm_slice/report.json $(POWER_BAD)/rsm_slice/report.json
+	$(call expect_failure,power-report POWER_REPORTS=$(POWER_BAD) POWER_LEVELS=rsm_slice POWER_OUT=$(POWER_BAD)/power.rpt,POWER REPORT FAILED,$(POWER_BAD)/power.out)
+	grep "FAIL power: .*no figure leakage_power_mw" $(POWER_BAD)/power.out
+
 # Every level from the sources to GDS, then the sign-off command and the own checks, in lanes side by side:
 # the sign-off runs one level at a time, each once its layout is built; the layouts and then the own checks
 # that read them; and the simulations, which read only the sources, in four lanes of their own. The patched
 # copies of both ECOs are made first, since every lane reads them. The faster
 # simulator's compile of the bench runs mostly on one core, because the bench's test sequence becomes one
-# function of about 500,000 lines, so the four benches are compiled side by side. A failing step does not
-# stop the others, and any failure fails the target.
+# function of about 500,000 lines, so the four benches are compiled side by side. Once every lane and run has
+# ended, the power report reads the runs' figures. A failing step does not stop the others, and any failure
+# fails the target.
 LANES = $(BUILD)/lanes
 BUILD_STEPS = rsm_top:top-layout rsm_slice_eco:eco rsm_top_eco:eco-top rsm_slice_eco2:eco2 rsm_top_eco2:eco2-top \
   rsm_slice_eco3:eco3 rsm_top_eco3:eco3-top
@@ -463,6 +483,7 @@ signoff: lock
 	  else echo "FAIL whole-$$level (its layout failed)" | tee -a $(LANES)/runs.steps; fi; \
 	done; \
 	wait; \
+	$(call lane_step,runs,power-report); \
 	failed=""; \
 	for lane in builds $(SIM_LANES); do test -e $(LANES)/$$lane.ended || failed="$$failed, lane $$lane did not end"; done; \
 	echo "==== steps"; cat $(LANES)/*.steps; \
@@ -552,36 +573,67 @@ check-xprop-fails: $(SYNTH_NETLIST_rsm_slice)
 	$(call expect_failure,xprop LEVEL=rsm_slice XPROP_VIEW=synth XPROP_CASE=tests/cases/check_xprop/rsm_slice_stale.sv \
 	  XPROP_DEFINES=XPROP_SLICE=rsm_slice_stale XPROP_LOG=$(CHECK_DIR)/bad/xprop_synth.log,XPROP FAILED,$(CHECK_DIR)/bad/xprop_synth.out)
 
-# Targets: slice utilisation, channels, SLVT share and clock insertion, from the final databases. The top reads
-# the slice's report for the slices' own insertion, so the slice runs first.
+# The layout scripts of each level, its constraints and, at a top, the slice build whose views it reads
+level_flow = $(if $(filter rsm_slice%,$(1)),rsm_slice,rsm_top)
+level_sdc = $(or $(SDC_$(1)),constraints/$(call level_flow,$(1)).func.sdc)
+level_slice = $(if $(filter rsm_top%,$(1)),$(BUILD)/$(subst top,slice,$(1)))
+level_variables = SDC_FILE=$(call level_sdc,$(1)) $(addprefix SLICE_DIR=,$(call level_slice,$(1)))
+level_views = $(foreach corner,slow fast,$(addsuffix /rsm_slice.$(corner).lib,$(call level_slice,$(1))))
+
+# Targets: cell area, hold cells, slice utilisation, channels, SLVT share and clock insertion, from the final
+# databases. The top reads the slice's report for the slices' own insertion, so the slice runs first. An ECO
+# slice keeps the base slice's placement and is held to its placement report.
 TARGETS_DB ?= $(BUILD)/$(LEVEL)/$(DB_finish).odb
 TARGETS_VARIABLES ?=
 TARGETS_LOG ?= check_targets
+TARGETS_PLACE = $(if $(filter rsm_slice_eco%,$(LEVEL)),PLACE_REPORT=$(BUILD)/rsm_slice/$(DB_place).rpt)
 
 .PHONY: targets check-targets check-targets-fails
 targets: $(TARGETS_DB)
-	$(call layout_script,$(LEVEL),scripts/check_targets.tcl,$(TARGETS_LOG),STAGE_DB=$(TARGETS_DB) $(TARGETS_VARIABLES))
+	$(call layout_script,$(call level_flow,$(LEVEL)),scripts/check_targets.tcl,$(TARGETS_LOG),STAGE_DB=$(TARGETS_DB) SIGNED_LEVEL=$(LEVEL) \
+	  $(call level_variables,$(LEVEL)) $(TARGETS_PLACE) $(TARGETS_VARIABLES),$(BUILD)/$(LEVEL))
 	cat $(or $(TARGETS_DIR),$(BUILD)/$(LEVEL))/targets.rpt
 
 check-targets:
 	status=0; \
-	$(MAKE) --no-print-directory targets LEVEL=rsm_slice || status=1; \
-	$(MAKE) --no-print-directory targets LEVEL=rsm_top || status=1; \
+	for level in $(SIGNED_LEVELS); do \
+	  $(MAKE) --no-print-directory hold-tally LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory targets LEVEL=$$level || status=1; \
+	done; \
 	exit $$status
+
+# The bad slice is given release 2.0's slice tally (run 017), which is over the hold cell limit, the bad top the
+# same run's top tally without its total line, and the slice's own database then a tally that does not exist.
+BAD_SLICE = $(CHECK_DIR)/bad/rsm_slice
+BAD_TOP = $(CHECK_DIR)/bad/rsm_top
+BAD_TALLY = $(CHECK_DIR)/bad/rsm_slice_tally
+BAD_SLICE_VARIABLES = BUILD_DIR=$(BAD_SLICE) SPEF=$(BUILD)/rsm_slice/rsm_slice.spef TALLY_REPORT=tests/cases/check_targets/hold_tally_over.rpt
+BAD_TOP_VARIABLES = BUILD_DIR=$(BAD_TOP) SPEF=$(BUILD)/rsm_top/rsm_top.spef SLICE_DIR=$(BUILD)/rsm_slice \
+  TALLY_REPORT=tests/cases/check_targets/hold_tally_no_total.rpt
+BAD_TALLY_VARIABLES = BUILD_DIR=$(BAD_TALLY) SPEF=$(BUILD)/rsm_slice/rsm_slice.spef
 
 check-targets-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_top/$(DB_finish).odb
 	$(call layout_script,rsm_slice,tests/cases/check_targets/bad_targets.tcl,bad_targets,\
-	  STAGE_DB=$(BUILD)/rsm_slice/$(DB_finish).odb PLACE_REPORT=$(BUILD)/rsm_slice/$(DB_place).rpt BAD_DIR=$(CHECK_DIR)/bad/rsm_slice)
-	$(call expect_failure,targets LEVEL=rsm_slice TARGETS_DB=$(CHECK_DIR)/bad/rsm_slice/final.odb TARGETS_DIR=$(CHECK_DIR)/bad/rsm_slice TARGETS_LOG=check_targets_bad \
-	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_slice SPEF=$(BUILD)/rsm_slice/rsm_slice.spef",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_slice.out)
-	grep "FAIL slvt" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
-	grep "FAIL utilisation" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
-	grep "FAIL spares" $(CHECK_DIR)/bad/rsm_slice/targets.rpt
+	  STAGE_DB=$(BUILD)/rsm_slice/$(DB_finish).odb PLACE_REPORT=$(BUILD)/rsm_slice/$(DB_place).rpt BAD_DIR=$(BAD_SLICE))
+	$(call expect_failure,targets LEVEL=rsm_slice TARGETS_DB=$(BAD_SLICE)/final.odb TARGETS_DIR=$(BAD_SLICE) TARGETS_LOG=check_targets_bad \
+	  TARGETS_VARIABLES="$(BAD_SLICE_VARIABLES)",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_slice.out)
+	grep "FAIL slvt" $(BAD_SLICE)/targets.rpt
+	grep "FAIL utilisation" $(BAD_SLICE)/targets.rpt
+	grep "FAIL spares" $(BAD_SLICE)/targets.rpt
+	grep "FAIL cell_area: .* not below" $(BAD_SLICE)/targets.rpt
+	grep "FAIL hold_cells: .* hold cells, over" $(BAD_SLICE)/targets.rpt
 	$(call layout_script,rsm_top,tests/cases/check_targets/bad_targets.tcl,bad_targets,\
-	  STAGE_DB=$(BUILD)/rsm_top/$(DB_finish).odb BAD_DIR=$(CHECK_DIR)/bad/rsm_top)
-	$(call expect_failure,targets LEVEL=rsm_top TARGETS_DB=$(CHECK_DIR)/bad/rsm_top/final.odb TARGETS_DIR=$(CHECK_DIR)/bad/rsm_top TARGETS_LOG=check_targets_bad \
-	  TARGETS_VARIABLES="BUILD_DIR=$(CHECK_DIR)/bad/rsm_top SPEF=$(BUILD)/rsm_top/rsm_top.spef SLICE_DIR=$(BUILD)/rsm_slice",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_top.out)
-	grep "FAIL channels" $(CHECK_DIR)/bad/rsm_top/targets.rpt
+	  STAGE_DB=$(BUILD)/rsm_top/$(DB_finish).odb BAD_DIR=$(BAD_TOP))
+	$(call expect_failure,targets LEVEL=rsm_top TARGETS_DB=$(BAD_TOP)/final.odb TARGETS_DIR=$(BAD_TOP) TARGETS_LOG=check_targets_bad \
+	  TARGETS_VARIABLES="$(BAD_TOP_VARIABLES)",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_top.out)
+	grep "FAIL channels" $(BAD_TOP)/targets.rpt
+	grep "FAIL cell_area: .* over" $(BAD_TOP)/targets.rpt
+	grep "FAIL hold_cells: no hold_cells_total line" $(BAD_TOP)/targets.rpt
+	mkdir -p $(BAD_TALLY)
+	rm -f $(BAD_TALLY)/hold_tally_count.rpt
+	$(call expect_failure,targets LEVEL=rsm_slice TARGETS_DIR=$(BAD_TALLY) TARGETS_LOG=check_targets_bad_tally \
+	  TARGETS_VARIABLES="$(BAD_TALLY_VARIABLES)",TARGETS CHECK FAILED,$(CHECK_DIR)/bad/targets_rsm_slice_tally.out)
+	grep "FAIL hold_cells: no tally report" $(BAD_TALLY)/targets.rpt
 
 # Slice budgets: the delay outside every slice pin on the routed top, each mode and corner in a session of its
 # own, held to the slice's port delays.
@@ -669,7 +721,7 @@ check-eco-top-fails: $(BUILD)/rsm_top_eco/final.odb
 # Every own check on its bad inputs, each of which must fail it
 OWN_CHECK_FAILS = check-place-fails check-floorplan-fails check-scan-shift-fails check-xprop-fails \
   check-targets-fails check-budgets-fails check-eco-top-fails check-views-fails eco-retry-probe-fails tag-alias-fails \
-  retire-fairness-fails
+  retire-fairness-fails hold-tally-fails power-report-fails
 
 .PHONY: check-fails
 check-fails:
@@ -914,6 +966,89 @@ flat-timing-eco2: $(BUILD)/rsm_top_eco2/final.odb
 flat-timing-eco3: $(BUILD)/rsm_top_eco3/final.odb
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_func,MODE=func SLICE_DIR=$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3)
 	$(call layout_script,rsm_top,flow/flat_timing.tcl,flat_timing_shift,MODE=shift SLICE_DIR=$(BUILD)/rsm_slice_eco3,$(BUILD)/rsm_top_eco3)
+
+# HOLD TALLY
+# The hold cells of a level's final database by the stage that inserted them and by the endpoint class that
+# each serves, and at the base levels the worst hold of each class on the clock tree stage's database without
+# its hold cells. Each earlier database gives the names of its hold cells, beside it, in a session of its own.
+# An ECO slice counts the base slice's stages and then each earlier ECO's, and an ECO top keeps the frozen
+# top's layout and counts its stages, on the ECO slice's views. The rules stand after the ECO levels' because
+# they name those levels' constraints.
+TALLY_STAGES_rsm_slice = cts:rsm_slice/$(DB_cts) global_route:rsm_slice/8_global_route route:rsm_slice/$(DB_route)
+TALLY_STAGES_rsm_slice_eco = $(TALLY_STAGES_rsm_slice) finish:rsm_slice/$(DB_finish)
+TALLY_STAGES_rsm_slice_eco2 = $(TALLY_STAGES_rsm_slice_eco) eco:rsm_slice_eco/$(DB_finish)
+TALLY_STAGES_rsm_slice_eco3 = $(TALLY_STAGES_rsm_slice_eco2) eco2:rsm_slice_eco2/$(DB_finish)
+TALLY_STAGES_rsm_top = cts:rsm_top/$(DB_cts) global_route:rsm_top/8_global_route route:rsm_top/$(DB_route)
+TALLY_STAGES_rsm_top_eco = $(TALLY_STAGES_rsm_top) finish:rsm_top/$(DB_finish)
+TALLY_STAGES_rsm_top_eco2 = $(TALLY_STAGES_rsm_top_eco)
+TALLY_STAGES_rsm_top_eco3 = $(TALLY_STAGES_rsm_top_eco)
+TALLY_DATABASES = $(sort $(foreach level,$(SIGNED_LEVELS),$(foreach stage,$(TALLY_STAGES_$(level)),$(lastword $(subst :, ,$(stage))))))
+TALLY_SCRIPTS = scripts/hold_tally.tcl flow/settings.tcl flow/measures.tcl
+
+tally_names = $(foreach stage,$(TALLY_STAGES_$(1)),$(BUILD)/$(lastword $(subst :, ,$(stage))).names)
+tally_stages = $(foreach stage,$(TALLY_STAGES_$(1)),$(firstword $(subst :, ,$(stage)))=$(BUILD)/$(lastword $(subst :, ,$(stage))).names)
+tally_stage = $(if $(findstring _eco,$(1)),$(lastword $(subst _, ,$(1))),finish)
+
+# The route stage writes the global route's database on its way.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/8_global_route.odb: $(BUILD)/$(level)/$(DB_route).odb))
+
+# $(call names_rules,FOLDER/DATABASE)
+define names_rules
+$(BUILD)/$(1).names.sum: $(BUILD)/$(1).odb FORCE
+	$$(call stamp,$(BUILD)/$(1).odb scripts/hold_tally.tcl,)
+
+$(BUILD)/$(1).names: $(BUILD)/$(1).names.sum
+	$$(call layout_script,$(call level_flow,$(patsubst %/,%,$(dir $(1)))),scripts/hold_tally.tcl,names_$(notdir $(1)),\
+	  NAMES_OUT=$$@ STAGE_DB=$(BUILD)/$(1).odb,$(BUILD)/$(patsubst %/,%,$(dir $(1))))
+endef
+$(foreach database,$(TALLY_DATABASES),$(eval $(call names_rules,$(database))))
+
+# $(call tally_rules,LEVEL)
+define tally_rules
+$(BUILD)/$(1)/hold_tally.sum: $(BUILD)/$(1)/$(DB_finish).odb $(call tally_names,$(1)) $(call level_sdc,$(1)) $(call level_views,$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(DB_finish).odb $(call tally_names,$(1)) $(call level_sdc,$(1)) $(call level_views,$(1)) \
+	  $(TALLY_SCRIPTS),$$(TOOL_VERSIONS) $(call tally_stage,$(1)))
+
+$(BUILD)/$(1)/hold_tally_count.rpt: $(BUILD)/$(1)/hold_tally.sum
+	$$(call layout_script,$(call level_flow,$(1)),scripts/hold_tally.tcl,hold_tally_count,STAGE_DB=$(BUILD)/$(1)/$(DB_finish).odb \
+	  HOLD_NAMES="$(call tally_stages,$(1))" STAGE_NAME=$(call tally_stage,$(1)) TALLY_DIR=$(BUILD)/$(1) $(call level_variables,$(1)),$(BUILD)/$(1))
+endef
+$(foreach level,$(SIGNED_LEVELS),$(eval $(call tally_rules,$(level))))
+
+# $(call tally_before_rules,LEVEL)
+define tally_before_rules
+$(BUILD)/$(1)/hold_tally_before.sum: $(BUILD)/$(1)/$(DB_cts).odb $(call level_views,$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(DB_cts).odb $(call level_sdc,$(1)) $(call level_views,$(1)) $(TALLY_SCRIPTS),$$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/hold_tally_before.rpt: $(BUILD)/$(1)/hold_tally_before.sum
+	$$(call layout_script,$(1),scripts/hold_tally.tcl,hold_tally_before,STAGE_DB=$(BUILD)/$(1)/$(DB_cts).odb BEFORE_REPAIR=1 \
+	  TALLY_DIR=$(BUILD)/$(1) $(call level_variables,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call tally_before_rules,$(level))))
+
+.PHONY: hold-tally hold-tally-db hold-tally-fails
+hold-tally: $(BUILD)/$(LEVEL)/hold_tally_count.rpt $(if $(filter $(LEVEL),$(LEVELS)),$(BUILD)/$(LEVEL)/hold_tally_before.rpt)
+	cat $^
+
+# One database counted alone, with every hold cell under the finish stage
+HOLD_TALLY_DB ?= $(BUILD)/$(LEVEL)/$(DB_finish).odb
+HOLD_TALLY_OUT ?= $(CHECK_DIR)/hold_tally_$(LEVEL)
+hold-tally-db: $(HOLD_TALLY_DB)
+	$(call layout_script,$(call level_flow,$(LEVEL)),scripts/hold_tally.tcl,hold_tally_db,STAGE_DB=$(HOLD_TALLY_DB) STAGE_NAME=finish \
+	  TALLY_DIR=$(HOLD_TALLY_OUT) $(call level_variables,$(LEVEL)),$(HOLD_TALLY_OUT))
+	cat $(HOLD_TALLY_OUT)/hold_tally_count.rpt
+
+# Bad cases: a copy of the finished slice in which one hold cell's output is taken off its net, and the tag-clear
+# slice counted as one stage, so that the hold cells which it left unloaded in its old cones are its own.
+HOLD_TALLY_BAD = $(CHECK_DIR)/bad/hold_tally
+hold-tally-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_slice_eco2/$(DB_finish).odb
+	mkdir -p $(HOLD_TALLY_BAD)
+	$(call layout_script,rsm_slice,tests/cases/hold_tally/cut_hold_cell.tcl,cut_hold_cell,STAGE_DB=$< BAD_DB=$(HOLD_TALLY_BAD)/final.odb,$(HOLD_TALLY_BAD))
+	$(call expect_failure,hold-tally-db LEVEL=rsm_slice HOLD_TALLY_DB=$(HOLD_TALLY_BAD)/final.odb \
+	  HOLD_TALLY_OUT=$(HOLD_TALLY_BAD),HOLD TALLY FAILED,$(HOLD_TALLY_BAD)/tally.out)
+	grep "FAIL hold_tally: .* is not connected on both sides" $(HOLD_TALLY_BAD)/hold_tally_count.rpt
+	$(call expect_failure,hold-tally-db LEVEL=rsm_slice_eco2 HOLD_TALLY_OUT=$(HOLD_TALLY_BAD)/eco2,HOLD TALLY FAILED,$(HOLD_TALLY_BAD)/eco2.out)
+	grep -m 3 "FAIL hold_tally: .* is not connected on both sides" $(HOLD_TALLY_BAD)/eco2/hold_tally_count.rpt
 
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the second and third ECOs' benches, the slice flow through its

@@ -24,6 +24,9 @@ set utilisation_tolerance 2.0
 set largest_channel 12.0
 set largest_slvt_pct 25.0
 
+# The ECO levels run on the settings of their base level and are told their own name.
+set signed_level [expr {[info exists ::env(SIGNED_LEVEL)] ? $::env(SIGNED_LEVEL) : $level}]
+
 set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : [stage_file final]}]
 require_file $stage_db
 read_db $stage_db
@@ -50,6 +53,71 @@ if {$spare_share < 1.0 || $spare_share > 2.0} {
   fail spares "spare cells are [format %.2f $spare_share]% of [format %.1f $cell_area] um2 of cells, outside 1% to 2%"
 } else {
   pass spares "spare cells are [format %.2f $spare_share]% ([format %.1f $spare_area] um2) of the cell area"
+}
+
+# CELL AREA
+# Standard cells with the tie cells and without taps, fillers and macros, as sign-off sums cell_area_um2. Only the
+# base levels have a target.
+set standard_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
+  set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set area_text [format %.2f $standard_area]
+report_line "cell_area_um2 $area_text"
+if {$signed_level eq "rsm_top"} {
+  if {$standard_area > 2990.9} {
+    fail cell_area "$area_text um2 of standard cells, over 2990.9 um2"
+  } else {
+    pass cell_area "$area_text um2 of standard cells, at most 2990.9 um2"
+  }
+} elseif {$signed_level eq "rsm_slice"} {
+  if {$standard_area >= 4732.6} {
+    fail cell_area "$area_text um2 of standard cells, not below 4732.6 um2"
+  } else {
+    pass cell_area "$area_text um2 of standard cells, below 4732.6 um2"
+  }
+}
+
+# HOLD CELLS
+# Half of each level's hold cell count at release 2.0 (run 017), rounded down, held on the tally of the level.
+set hold_cell_limits {
+  rsm_slice 866
+  rsm_top 1689
+  rsm_slice_eco 872
+  rsm_top_eco 1689
+  rsm_slice_eco2 889
+  rsm_top_eco2 1689
+  rsm_slice_eco3 889
+  rsm_top_eco3 1689
+}
+set tally_report [expr {[info exists ::env(TALLY_REPORT)] ? $::env(TALLY_REPORT) : [file join $build_dir hold_tally_count.rpt]}]
+set hold_total ""
+set hold_area ""
+if {[file readable $tally_report]} {
+  set channel [open $tally_report]
+  set text [read $channel]
+  close $channel
+  regexp -line {^hold_cells_total\s+(\d+)\s*$} $text -> hold_total
+  regexp -line {^hold_cell_area_um2\s+([\d.]+)\s*$} $text -> hold_area
+}
+if {![dict exists $hold_cell_limits $signed_level]} {
+  fail hold_cells "no hold cell limit for $signed_level"
+} elseif {![file readable $tally_report]} {
+  fail hold_cells "no tally report $tally_report"
+} elseif {$hold_total eq ""} {
+  fail hold_cells "no hold_cells_total line in $tally_report"
+} elseif {$hold_area eq ""} {
+  fail hold_cells "no hold_cell_area_um2 line in $tally_report"
+} else {
+  set limit [dict get $hold_cell_limits $signed_level]
+  report_line "hold_cells $hold_total area_um2 $hold_area"
+  if {$hold_total > $limit} {
+    fail hold_cells "$hold_total hold cells, over $limit"
+  } else {
+    pass hold_cells "$hold_total hold cells ($hold_area um2), at most $limit"
+  }
 }
 
 # THRESHOLD FLAVOURS
@@ -230,7 +298,7 @@ if {$level eq "rsm_top"} {
 close_report
 if {[llength $failures]} {
   puts [join $failures \n]
-  puts "TARGETS CHECK FAILED: [llength $failures] findings, [file tail $stage_db] of $level"
+  puts "TARGETS CHECK FAILED: [llength $failures] findings, [file tail $stage_db] of $signed_level"
   exit 1
 }
-puts "TARGETS CHECK PASSED: [file tail $stage_db] of $level"
+puts "TARGETS CHECK PASSED: [file tail $stage_db] of $signed_level"

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. .. .. flow settings.tcl]
 
 # A final database that misses each target of its level: at the slice every third cell turns SLVT and the
 # placement report claims 56.5% and all spare groups but five are taken out, at the top u_slice3 moves 4 um east, which widens its channel to over 12 um.
+# Both levels also get 500 um2 of unconnected buffers, far past either cell area target.
 set stage_db $::env(STAGE_DB)
 set bad_dir $::env(BAD_DIR)
 require_file $stage_db
@@ -60,4 +61,18 @@ if {$level eq "rsm_slice"} {
   $slice setLocation [expr {$x + [ord::microns_to_dbu 4.0]}] $y
   puts "bad_targets: u_slice3 moved 4 um east"
 }
+
+# extra cell area
+set buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+if {$buffer eq "NULL"} {
+  error "no BUFx24_ASAP7_75t_R in $stage_db"
+}
+set added 0.0
+set index 0
+while {$added < 500.0} {
+  odb::dbInst_create $block $buffer bad_area_[incr index]
+  set added [expr {$added + [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+}
+puts "bad_targets: $index buffers added, [format %.1f $added] um2"
+
 write_db [file join $bad_dir final.odb]
