@@ -20,7 +20,8 @@ reason = "every cell that the length check adds is named behind eco_: its 49 reg
 # ECO TARGETS
 # The reasons are in the ECO's run record: the cones of four changed points and 49 registers with their
 # repair, no frozen cell moved or resized, and timing at most 10 ps (setup) and 5 ps (hold) below the frozen
-# slice's 21.8 ps and 10.3 ps.
+# slice, whose slack runs on the working build of release 2.1 read +34.73 ps and +1.12 ps. A hold goal never
+# goes below sign-off's own bar of 0.
 [[goal]]
 figure = "cells_added"
 max = 400
@@ -43,11 +44,11 @@ max = 700
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.012
+min = 0.02473
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.005
+min = 0.0
 
 [files]
 synth = "build/rsm_slice_eco/synth.v"

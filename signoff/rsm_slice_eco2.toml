@@ -19,9 +19,9 @@ reason = "every cell that the tag clear adds is named behind eco2_: the clear qu
 
 # ECO TARGETS
 # The reasons are in the run record of the tag clear: 148 registers with the cones of 79 changed points, ten
-# clock leaves and their repair, no frozen cell removed, moved or resized, the 1,676 nets whose wires sign-off
-# finds changed, and timing at most 10 ps (setup) and 5 ps (hold) below the length-check slice's 19.6 ps and
-# 10.3 ps.
+# clock leaves and their repair, no frozen cell removed, moved or resized, the nets whose wires sign-off finds
+# changed, and timing at most 10 ps (setup) and 5 ps (hold) below the length-check slice, whose slack runs on the
+# working build of release 2.1 read +33.93 ps and +2.45 ps. A hold goal never goes below sign-off's own bar of 0.
 [[goal]]
 figure = "cells_added"
 max = 1200
@@ -44,11 +44,11 @@ max = 1800
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0096
+min = 0.02393
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0053
+min = 0.0
 
 [files]
 synth = "build/rsm_slice_eco2/synth.v"

@@ -21,8 +21,8 @@ reason = "the patch rewires spare cells of the base: their tie inputs are freed,
 # ECO TARGETS
 # The reasons are in the run record of the metal-only ECO: no cell added, removed, moved or resized, the nets of
 # the patch and the ones whose loads it takes, and timing at most 5 ps (setup) and 3 ps (hold) below the
-# tag-clear slice on the revised base: +27.22 ps and +8.41 ps once the route stage repairs hold under 10 ps (record
-# runs of placement and slack at commit 618eed1; run 016, before that repair, read +27.9 ps and +5.47 ps).
+# tag-clear slice, whose slack runs on the working build of release 2.1 read +32.16 ps and +1.35 ps. A hold goal
+# never goes below sign-off's own bar of 0.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,11 +45,11 @@ max = 120
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.02222
+min = 0.02716
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.00541
+min = 0.0
 
 [files]
 synth = "build/rsm_slice_eco3/synth.v"
