@@ -1050,6 +1050,23 @@ hold-tally-fails: $(BUILD)/rsm_slice/$(DB_finish).odb $(BUILD)/rsm_slice_eco2/$(
 	$(call expect_failure,hold-tally-db LEVEL=rsm_slice_eco2 HOLD_TALLY_OUT=$(HOLD_TALLY_BAD)/eco2,HOLD TALLY FAILED,$(HOLD_TALLY_BAD)/eco2.out)
 	grep -m 3 "FAIL hold_tally: .* is not connected on both sides" $(HOLD_TALLY_BAD)/eco2/hold_tally_count.rpt
 
+# HOLD ESTIMATES
+# How far each stage's parasitic estimate reads from sign-off's parasitics, endpoint by endpoint, on one routed
+# level. The hold margins of the tree and route stages are taken from it.
+HOLD_ESTIMATE_DB ?= $(BUILD)/$(LEVEL)/$(DB_route).odb
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
+HOLD_ESTIMATE_DIR = $(CHECK_DIR)/hold_estimate/$(LEVEL)
+
+.PHONY: hold-estimate
+hold-estimate: $(HOLD_ESTIMATE_DB)
+	$(call layout_script,$(call level_flow,$(LEVEL)),scripts/hold_estimate.tcl,hold_estimate_placement,STAGE_DB=$(HOLD_ESTIMATE_DB) ESTIMATE=placement \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(call level_variables,$(LEVEL)),$(HOLD_ESTIMATE_DIR))
+	$(call layout_script,$(call level_flow,$(LEVEL)),scripts/hold_estimate.tcl,hold_estimate_global_route,STAGE_DB=$(HOLD_ESTIMATE_DB) ESTIMATE=global_route \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(call level_variables,$(LEVEL)),$(HOLD_ESTIMATE_DIR))
+	$(call layout_script,$(call level_flow,$(LEVEL)),scripts/hold_estimate.tcl,hold_estimate_extracted,STAGE_DB=$(HOLD_ESTIMATE_DB) ESTIMATE=extracted \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(call level_variables,$(LEVEL)),$(HOLD_ESTIMATE_DIR))
+	grep -h '^estimate_error' $(addprefix $(HOLD_ESTIMATE_DIR)/logs/hold_estimate_,placement.log global_route.log extracted.log)
+
 # CONTINUOUS INTEGRATION
 # The checks of the sources at both levels, the second and third ECOs' benches, the slice flow through its
 # stitched global placement with the placement check, equivalence of that netlist with the RTL, the early
