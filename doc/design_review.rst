@@ -688,8 +688,9 @@ A reading of release 1.1 found these.
        cycles worst and 99th-percentile ack latency at 999 descriptors per
        1000 cycles, and the burst lowered that slice's rate from 474 to 107.
        The Interface page, section Throughput and latency, gives them as
-       measurements, and the README's table row its condition. No Verilator
-       run of it has been made yet.
+       measurements. The README's table row was left without its condition
+       until row X1. No Verilator run of it had been made then. Runs 016 and
+       017 ran the bench of every build in Verilator, this part included.
      - ``expire_load``.
    * - W2
      - The bench's reference model assumes that an expire lands within 32
@@ -714,3 +715,72 @@ A reading of release 1.1 found these.
        the stated 7 is not reached and may be one cycle loose (Interface
        page, section Coverage tag clear).
      - ``clear_init_hold``.
+
+Reading of release 2.0
+----------------------
+
+A reading of release 2.0 found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - The README's target table gave 9 cycles from descriptor in to ack out
+       in every build with no condition. The Interface page, section
+       Throughput and latency, measures 30 / 25 cycles worst and 99th
+       percentile under the sustained workload with no expiry, above the
+       specification's limit of 11. Row W1 said that the table row gives its
+       condition, which it did not.
+     - medium
+     - Fixed in the README's table row, which gives 9 cycles as the unloaded
+       latency with its condition (one descriptor into an idle block), the
+       loaded figures beside it with the run that measured them, and a note
+       under the table that the limit is read as the unloaded latency and
+       that the loaded figure is above it. Row W1 is corrected.
+     - ``+test=latency`` for the unloaded figure, ``+test=workload`` for the
+       loaded one.
+   * - X2
+     - The route stage's hold repair on extracted wires added 559 hold
+       buffers to the slice to lift 3 ends from +3.9 ps, and 904 at the top
+       for one end at +9.7 ps. The top's hold cells went from 1,594 (run 016)
+       to 3,379. Hold is repaired three times with blanket margins (12 ps
+       after the clock tree, 10 ps on global routes, 10 ps on extracted
+       wires) taken from the ECO levels' goals, not sign-off's bar.
+     - medium
+     - Fixed in release 2.1 at each class's cause: the chains are put in
+       clock-leaf order after the tree, a macro whose inputs lack hold gets an
+       earlier clock, and every hold repair treats only the ends under a
+       margin measured against sign-off, with the repair's own padding of
+       narrowly met ends turned off (specification, sections Clocks, Test and
+       Timing margins). Hold cells fell from 1,732 to 38 in the slice and
+       from 3,379 to 419 at the top.
+     - Run 018; the hold-cell and area targets of ``make check-targets``.
+   * - X3
+     - During the burst of row W1 one slice's rate fell from 474 to 107
+       descriptors per 1000 cycles (row U1). The specification did not say
+       whether the top's intake then stops descriptors bound for the other
+       slices.
+     - medium
+     - Stated from the RTL in the Interface page, section Throughput and
+       latency. The intake steers in order through two registers and keeps
+       no queue per slice, so once the slice's eight places are full the
+       port stops for every slice whenever the next descriptor is bound for
+       it. With uniformly hashed peers the port then takes at most about
+       4 x 107 = 428 descriptors per 1000 cycles.
+     - None. The burst of ``expire_load`` offers descriptors to one slice
+       alone, so the measurement waits for a change to the testbench, which
+       is locked for the current release.
+   * - X4
+     - The ECO tops' setup goal of 94 ps, taken from release 1.1, set the
+       base top's route-stage setup aim of 100 ps.
+     - low
+     - Fixed in release 2.1. The top's route stage repairs setup to 5 ps like
+       the slice's, and every ECO level's goals follow its own base's slack
+       less the ECO's allowance.
+     - Run 018; the goals of the six ECO levels.

@@ -652,6 +652,41 @@ with 7 expiries each, ``TIMEOUT`` 1, ``RETRIES`` 0) lowered that slice's
 descriptor rate from 474 to 107 per 1000 cycles while the burst lasted, with
 its queue kept full. The specification gives no bound for either case.
 
+Once a slice that holds issue has its own places full, the next descriptor
+bound for it stops the whole descriptor port, so descriptors for the other
+slices wait too. We state this from the RTL of ``rsm_top_intake``:
+
+* The intake keeps no queue per slice. Every descriptor taken at the port
+  passes in order through two registers, ``main_entry`` and ``skid_entry``.
+* The descriptor in ``main_entry`` is steered (``steer``) only while the
+  credit count of its slice is not zero (``credit_ok[main_slice]``).
+  Otherwise it stays there, the next descriptor taken goes into
+  ``skid_entry``, and ``desc_ready`` is low while ``skid_entry`` is full.
+* The only places for one slice are its own eight (input register and
+  seven-entry queue, ``rsm_slice_queue``), which the top counts as
+  ``desc_credit`` credits. A slice that issues nothing therefore takes at
+  most 8 more descriptors. The intake then holds at most 2 more, the one
+  bound for that slice in ``main_entry`` and one for any slice in
+  ``skid_entry``, and ``desc_ready`` stays low until a credit of that slice
+  returns.
+
+With peers hashed uniformly, one descriptor in four is bound for the slowed
+slice. Once its eight places are full, the top steers one descriptor to it
+for each one that it issues, and the port takes on average three descriptors
+for the other slices between two of them. A slice that issues ``r``
+descriptors per 1000 cycles during a burst therefore limits the whole port to
+about ``4 r``. For the burst above (``r`` = 107) that is at most about
+4 x 107 = 428 descriptors per 1000 cycles at the port, against 1000 without
+the burst. The slice's free places at the start of a burst (up to 8) and the
+intake's two registers let about 4 x 8 + 2 = 34 more descriptors through, so
+over a burst as short as the measured one (195 cycles) the port takes at most
+about 34 + 0.428 x 195 = 117 descriptors, about 600 per 1000 cycles.
+
+These port figures are derived from the RTL and have not been measured. The
+burst of ``expire_load`` offers descriptors to the slowed slice alone, so
+measuring the port needs a change to the testbench, which is locked for the
+current release.
+
 Credits
 ~~~~~~~
 

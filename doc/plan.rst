@@ -221,6 +221,47 @@ register file exchange accesses by a four-phase request and acknowledge
 handshake of levels. A core reset alone then holds an access, and an AXI reset
 alone drops it cleanly. No multicycle or false path is planned inside a clock.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Every SRAM and register-file input must hold 50 ps past the macro's clock at
+every corner, and the constraints add 8 ps of hold uncertainty. A launching
+register gives about 40 ps of clock to output at FF (``SDFHx1`` QN with its
+load), and the wire to a macro pin adds a few picoseconds. A macro clocked
+together with its launching registers therefore misses hold at FF by about
+
+   50 + 8 - 40 = 18 ps
+
+plus the OCV derate on the part of the two clock paths that they do not share,
+and every input would need a chain of hold buffers (release 2.0 had 286 of
+them in the slice and 268 at the top). The fix is an early macro clock. Each
+macro has a clock buffer of its own, hung after the tree on the register leaf
+that brings it nearest the registers' mean arrival. The tree stage then
+measures the macro's worst input hold at FF and its worst input setup at SS,
+and moves that buffer up the tree to an earlier net by what the hold lacks
+below the stage's hold margin, as long as the inputs keep 40 ps of setup. A
+move that gains no hold is taken back. The read path out of the macro gains
+what its inputs give up, and the coverage banks' read-modify-write path stays
+inside one macro clock.
+
+The tree stage's report on the working build of release 2.1 (placement
+parasitics, before the stage's hold repair):
+
+=========================== ========= ========= ========= ===================
+macro                       hold, FF  setup, SS earlier   after the move
+=========================== ========= ========= ========= ===================
+slice retirement FIFO       -20.2 ps  322.6 ps  21.9 ps   +6.2 ps, 291.1 ps
+slice bitmap                +11.5 ps  -4.2 ps   none
+slice coverage bank 0       +11.7 ps  131.1 ps  none
+slice coverage bank 1       +6.8 ps   122.1 ps  none
+top token bank 0            -3.9 ps   366.5 ps  3.2 ps    +5.9 ps, 387.6 ps
+top token bank 1            +26.0 ps  279.1 ps  none
+top ack state               +1.0 ps   26.2 ps   none
+=========================== ========= ========= ========= ===================
+
+The ack-state register file has no setup to give, so its missing picoseconds
+are repaired with hold cells. The bitmap's setup is repaired after the move.
+
 Resets
 ~~~~~~
 
@@ -266,6 +307,20 @@ carries the scan ports with the slice's ``scan_out`` tied low, and the chains
 are stitched by location in layout. A lockup latch separates ``clk`` and ``axi_clk`` flops wherever a chain
 passes from one to the other. In mode ``shift`` both clocks run at 10 ns and
 ``scan_en`` is 1.
+
+Stitched by location before the tree exists, a chain changes clock leaf at
+almost every other flop. Such a shift path has no common clock below the two
+leaves' shared buffer, so the OCV derates act on the rest of both clock paths,
+which cost up to 20 ps of hold at FF and 1,321 hold cells in the slice and
+1,877 at the top in release 2.0. Once the tree is built, each run of one clock
+in a chain is put in the order of its flops' clock leaves, leaves in the tree's
+own order so that a crossing goes to a sibling leaf, and each leaf's flops in
+the stitched order. Chain lengths, ports and lockup latches stay. In the slice
+the leaf crossings fell from 3,936 to 908, at the top from 3,180 to 900, and
+no crossing needs a lockup latch: before the tree stage's hold repair the
+worst scan input reads +8.8 ps at FF in the slice and +6.8 ps at the top
+(working build of release 2.1). A chain
+still never ends on a synchroniser's first stage.
 
 Clock gates are ICGs behind ``rsm_clock_gate``, with their test enable on
 ``scan_en``. Each per-peer register row (64 a slice) and each pipeline stage
@@ -388,6 +443,13 @@ figure given for an interface applies to its ports in both directions, with a
 minimum delay of 0. The last column is what stays inside the block after the
 30 ps setup uncertainty.
 
+A least port delay would follow from the neighbour's own least clock to output
+and its wire: the reliability engine, the host writer, the descriptor source
+and the AXI4-Lite master. None of them gives a figure in the requirements, so
+every least delay at the top stays 0. The port registers' hold cells at the
+top are the price of that (the port class of the hold tally in the run record
+of release 2.1).
+
 ================== ======================================== ============ =======
 interface          ports                                    outside (ps) inside
 ================== ======================================== ============ =======
@@ -474,23 +536,40 @@ top (edge 8 to 9) ends at the ``re_tx`` register. The macros' 50 ps hold on
 every input asks for hold buffers at their pins at every corner, and the
 keep-outs leave room for them.
 
-The ECO levels keep their base's layout, so the base carries their timing
-goals. After detailed routing, the route stage repairs on the extracted wires
-until the slice's hold is at least 10 ps (the ECO slices' goals allow 3 to
-5 ps below their base, and sign-off reads up to 1 ps off the stage's figure)
-and the top's setup at least 100 ps (the ECO tops' goal is 94 ps). The top's
-least setup is ``re_credit`` into ``u_ack_merge.engine_credit``. The port has
-a least delay of 0, so its register meets hold at FF only through hold
-buffers, which cost about twice at SS what they give at FF (69 ps against
-33 ps for the two on it). The derates also act on the whole clock latency of
-both the reference register and the capturing one, with no credit for their
-common path: at SS the reference's late arrival and the register's early one
-were 62 ps apart, of which their mean arrivals made 7 ps (sign-off's slack
-run and its parasitics on the working build of ``90017e1``). On the revised base of release 2.0 the path read +85.9 ps (run 016).
-Two trials did not move it: a top without spares, and moving early port
-registers to later leaves at the tree stage. The repair with the 100 ps aim
-sized two cells down, swapped the threshold of three and the pins of one, and
-brought it to +104.5 ps (record runs on the working build of ``618eed1``).
+Hold is repaired at three stages, each with the margin by which its estimate
+read above sign-off's hold at the fast corner. The figures compare each
+endpoint's slack under the stage's estimate with its slack under sign-off's
+parasitics on the same netlist, on release 2.0's routed layouts (the extracted
+slice's 3.6 ps is of the working build of release 2.1; run record of
+release 2.1):
+
+================== ============================ ===================== ======
+stage              estimate                     above sign-off        margin
+================== ============================ ===================== ======
+clock tree         placement parasitics         2.7 / 2.8 ps (95th %) 3 ps
+global route       global-route parasitics      3.3 ps (95th %)       4 ps
+detailed route     extracted wires              3.6 / 5.2 ps (most)   7 / 6 ps
+================== ============================ ===================== ======
+
+Two figures are slice and top. After detailed routing the extracted wires are
+the last estimate, so the margin covers the most that any endpoint read above
+sign-off rather than the 95th percentile. In the slice, sign-off also reads
+input ports up to 6 ps lower than the flow, because it takes the early clock
+arrival of the reference register (``desc_data[45]`` into its register:
++7.4 ps at the route stage, +1.1 ps at sign-off, working build of
+release 2.1), and flat timing read the slice's hold up to 1.4 ps below its own
+(release 2.0). The slice's margin of 7 ps covers both. Every repair
+treats only the ends under its margin and aims them at it. Without being told
+so, the hold repair also pads ends that already meet hold narrowly and aims
+past the margin, and in release 2.0 that padding made most of the 1,732 hold
+cells of the slice and the 3,379 of the top.
+
+Setup is repaired to 30 ps after the tree, 15 ps on the global routes and 5 ps
+on the extracted wires at both levels. The top's route stage no longer aims at
+100 ps. That aim held the ECO tops to a goal of 94 ps from release 1.1, and the
+ECO goals now follow each level's own base. The top's least setup stays
+``re_credit`` into ``u_ack_merge.engine_credit``, whose port has a least delay
+of 0.
 
 Protocol models
 ---------------
@@ -677,6 +756,15 @@ replaced nets' drivers, frees the spare's tie inputs, joins the used spare flop
 to the nearest clock leaf and scan link, and reroutes only the nets whose pins
 changed. It adds, removes, moves and resizes no cell and leaves the fill in
 place.
+
+The patch puts a spare OAI21 and a spare INV, and their wires, into the path to
+slot 0's ``sent_q``. That costs about 77 ps at SS (74 ps in release 2.0), and a
+metal-only change can't size anything to win it back. Release 2.0's base left
+121 ps on that path by chance. On the base of release 2.1 it had 62 ps, and the
+patched slice missed setup by 14.5 ps. The base's layout stages therefore hold
+the path to 850 ps with a ``set_max_delay`` of their own, 110 ps inside the
+period. Sign-off, the timing views and the ECO stages read the SDC alone and
+never see it.
 
 Spare cells
 -----------
