@@ -207,8 +207,10 @@ inputs get 5,179 ps, because those of ``u_slice0`` come straight from the top's
 scan ports, whose own budget is half the 10 ns period. The budgets stand in
 the slice's SDC of each mode, and the sign-off configuration holds the SDC to
 them. The tightest margins are the configuration inputs (15.2 ps) and the
-token inputs at FF (5.7 ps), which moved most between tops: a later top layout
-must be checked with ``make check-budgets`` before the slice views are reused.
+token inputs at FF (5.7 ps), which moved most between tops. On the top of
+release 2.1 the least margin is 8.1 ps (``desc_credit`` at SS, run 018). A
+later top layout must be checked with ``make check-budgets`` before the slice
+views are reused.
 
 Power
 -----
@@ -227,20 +229,24 @@ typical only and their power is the 3 mW that the specification assumes.
 =============== ============ ============= ============ ===================
 level           total (mW)   macros (mW)   leakage (mW) IR drop, worst rail
 =============== ============ ============= ============ ===================
-``rsm_slice``   30.2         26.6          0.55         0.764% (limit 1%)
-``rsm_top``     146.7        141.6         0.41         1.078% (limit 2%)
+``rsm_slice``   30.6         26.6          0.54         0.764% (limit 1%)
+``rsm_top``     148.1        143.0         0.41         1.078% (limit 2%)
 =============== ============ ============= ============ ===================
 
-At the top, each slice counts as a macro with the power of its own run, so
-the top's 146.7 mW is the whole block. The drops of the two levels add to
-1.84% against the 3% limit.
+These are the frozen levels of run 018 (release 2.1). At the top, each slice
+counts as a macro with the power of its own run, so the top's 148.1 mW is the
+whole block. The drops of the two levels add to 1.84% against the 3% limit.
+Release 2.1 has 1% more total power than release 2.0 (30.2 and 146.7 mW),
+with 1.5% less leakage in the slice: its slice clock tree has 355 buffers
+against 295, and its chains run longer shift wires (run 018's record).
 
 Hand-off views
 --------------
 
-``make views`` builds and collects the views of the frozen design and of both
-ECOs into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``, ``rsm_top``,
-``rsm_slice_eco``, ``rsm_top_eco``, ``rsm_slice_eco2`` or ``rsm_top_eco2``.
+``make views`` builds and collects the views of the frozen design and of the
+three ECOs into ``build/views/LEVEL/``, where LEVEL is ``rsm_slice``,
+``rsm_top``, ``rsm_slice_eco``, ``rsm_top_eco``, ``rsm_slice_eco2``,
+``rsm_top_eco2``, ``rsm_slice_eco3`` or ``rsm_top_eco3``.
 ``make signoff`` ends with it. Every view
 is rebuilt from the sources, and none is committed.
 
@@ -370,8 +376,11 @@ Which slice to take
 ~~~~~~~~~~~~~~~~~~~
 
 Chip integration takes ``rsm_slice_eco3``, in all four instances, with
-``rsm_top_eco3`` (release 2.0). The four slice builds differ only inside the
-slice:
+``rsm_top_eco3`` (release 2.1, run 018). In release 2.1 the tag-clear levels
+``rsm_slice_eco2`` and ``rsm_top_eco2``, which the third ECO starts from, are
+not signed off: the tag-clear ECO rerouted 1,827 nets against its own goal of
+at most 1,800, and every other check passed. The four slice builds differ only
+inside the slice:
 
 ================== ============================ =================================================
 build              function                     notes
@@ -381,16 +390,23 @@ build              function                     notes
 ``rsm_slice_eco2`` adds the coverage tag clear  tag alias closed; issue held after expiries;
                                                 release 1.1
 ``rsm_slice_eco3`` adds the re-read slot turn   made in metal from spare cells; retirement wait
-                                                bound 149 (row C4); release 2.0
+                                                bound 149 (row C4); release 2.0 and 2.1
 ================== ============================ =================================================
 
 Release 2.0 revised the base layers of every build to carry the spare cells,
-so its four slice builds share one outline, pin placement and set of budgets,
-but their layouts are not those of releases 1.0 and 1.1. ``rsm_slice_eco3``
-shares every cell's place and the base layers with ``rsm_slice_eco2`` of
-release 2.0, and differs from it in the metal of the 29 nets that the fix
-rerouted. Each top build differs from the frozen top only in the slice views
-and GDS that it merges.
+so its four slice builds share one outline, pin placement and set of budgets.
+Release 2.1 keeps the outline, pins, budgets and function of release 2.0 and
+lays every level out again with far fewer hold cells (specification, sections
+Clocks, Test and Timing margins), so its layouts are not those of release 2.0.
+``rsm_slice_eco3`` shares every cell's place and the base layers with
+``rsm_slice_eco2`` of the same release, and differs from it in the metal of
+the 43 nets that the fix rerouted (run 018; 29 in release 2.0). Each top build differs from the frozen top
+only in the slice views and GDS that it merges.
+
+The scan chains of release 2.1 run in clock-leaf order inside each slice and
+at the top, so a test program must take each chain's order from the routed
+netlist of the release it tests. Chain lengths, scan ports and the order of
+the slices on each chain are unchanged.
 
 What rests on estimates or was not run
 --------------------------------------
@@ -405,7 +421,8 @@ What rests on estimates or was not run
 * The slice's budgets hold on the routed top of run 010 and on its rebuilds
   in runs 013 and 014, which gave the same least margin (5.7 ps), and on the
   revised top of release 2.0 (run 017, least margin 8.5 ps, ``tok_rsp_head``
-  at FF). Another top layout needs ``make check-budgets`` before the views are
+  at FF) and on the top of release 2.1 (run 018, least margin 8.1 ps,
+  ``desc_credit`` at SS). Another top layout needs ``make check-budgets`` before the views are
   reused.
 * The ECO stage's fallback for a router stop on a pin without access has run
   only when forced (``make eco-retry-probe``, run 014's record). It routed

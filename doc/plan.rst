@@ -561,8 +561,9 @@ release 2.1), and flat timing read the slice's hold up to 1.4 ps below its own
 (release 2.0). The slice's margin of 7 ps covers both. Every repair
 treats only the ends under its margin and aims them at it. Without being told
 so, the hold repair also pads ends that already meet hold narrowly and aims
-past the margin, and in release 2.0 that padding made most of the 1,732 hold
-cells of the slice and the 3,379 of the top.
+past the margin. In a trial of the new margins with that padding left on, the
+slice's repair on the global routes found no end under its margin and still
+added 464 hold buffers for 626 narrowly met ends.
 
 Setup is repaired to 30 ps after the tree, 15 ps on the global routes and 5 ps
 on the extracted wires at both levels. The top's route stage no longer aims at
@@ -760,11 +761,16 @@ place.
 The patch puts a spare OAI21 and a spare INV, and their wires, into the path to
 slot 0's ``sent_q``. That costs about 77 ps at SS (74 ps in release 2.0), and a
 metal-only change can't size anything to win it back. Release 2.0's base left
-121 ps on that path by chance. On the base of release 2.1 it had 62 ps, and the
-patched slice missed setup by 14.5 ps. The base's layout stages therefore hold
-the path to 850 ps with a ``set_max_delay`` of their own, 110 ps inside the
-period. Sign-off, the timing views and the ECO stages read the SDC alone and
-never see it.
+121 ps on that path by chance. On the first base of release 2.1 it had 62 ps,
+and the patched slice missed setup by 14.5 ps. The patch also joins slot 0's
+re-read request, which starts at the coverage event registers and has some
+400 ps of slack in the base, through a spare NAND2 to the tag-clear cone
+before the banks' address. With a reserve on the first path alone that path
+read +11.7 ps (release 2.0: +43.2 ps). The base's layout stages therefore
+hold both to 850 ps, 110 ps inside the period, with ``set_max_delay`` lines of
+their own: into slot 0's ``sent_q``, and from the event registers to every
+register and macro. Sign-off, the timing views and the ECO stages read the
+SDC alone and never see them.
 
 Spare cells
 -----------

@@ -47,3 +47,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 017,rsm_top_eco2,signoff,104.5,0,10.9,0,0,3131.6,,18434,--release PASS
 017,rsm_slice_eco3,signoff,25.4,0,8.4,0,0,4923.9,54.88,31573,metal-only slot turn in 14 spares; goals from the new tag-clear slice; --release PASS
 017,rsm_top_eco3,signoff,104.5,0,10.9,0,0,3131.6,,18434,frozen top with the metal-only slice; --release PASS
+018,rsm_slice,signoff,34.7,0,1.1,0,0,4620.2,52.84,28542,chains in leaf order; early macro clocks; measured hold margins; 38 hold cells; --release PASS
+018,rsm_top,signoff,111.0,0,4.0,0,0,2900.2,,15541,no 100 ps setup aim; 419 hold cells; --release PASS
+018,rsm_slice_eco,signoff,33.9,0,2.4,0,0,4668.8,53.17,28867,length check on the base of release 2.1; --release PASS
+018,rsm_top_eco,signoff,111.0,0,4.0,0,0,2900.2,,15541,--release PASS
+018,rsm_slice_eco2,signoff,32.2,0,1.3,0,0,4811.4,54.13,29950,tag clear; --release FAIL: nets rerouted 1827 against its goal of 1800
+018,rsm_top_eco2,signoff,111.0,0,4.0,0,0,2900.2,,15541,--release FAIL on levels alone (its slice)
+018,rsm_slice_eco3,signoff,34.2,0,1.7,0,0,4811.4,54.13,29950,metal-only slot turn; 0 cells; 43 nets; --release PASS
+018,rsm_top_eco3,signoff,111.0,0,4.0,0,0,2900.2,,15541,frozen top with the metal-only slice; --release PASS
