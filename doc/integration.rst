@@ -85,11 +85,14 @@ Each reset is asserted asynchronously and released through a synchroniser in
 its own domain, two flops followed by two plain flops. The logic resets
 synchronously from the synchroniser's output, so the domain sees the assertion
 at its third clock edge and the release four edges after the pin rises. The
-slices take the core reset one edge after the top. The clock of a domain must
+slices take the core reset two edges after the top, because the top and the
+slice each register it once. The clock of a domain must
 run while its reset is low, or the reset does not reach the logic.
 
 After ``rst_n`` rises, ``re_up`` and bit 0 of ``STATUS`` go high once the top
-and all four slices have finished their initialisation. Descriptors are
+and all four slices have finished their initialisation. ``re_up`` goes high at
+the 268th ``clk`` rising edge after ``rst_n`` rises, and bit 0 of ``STATUS``
+one edge earlier. Descriptors are
 accepted from then on. A reset of one domain leaves the other running, as
 specified in the Interface page, section Clocks and resets. The two resets may
 also be asserted together in any order.

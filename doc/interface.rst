@@ -196,7 +196,9 @@ Packet ack kinds:
   gone without completion or credit, so the engine restarts the peer's message
   credits and acks from this word on. Every message credit of the peer's old
   connection arrives in an earlier word, and the INIT_DONE word carries no
-  credit of its own peer.
+  credit of its own peer. Timeout NACKs are not ordered against INIT_DONE. One
+  of the old connection can follow it and one of the new connection can
+  precede it, and the engine acts on each by its MSN.
 
 The outstanding NACK_SEQ of a peer ends when a packet with the PSN that was the
 window base at the time of the NACK_SEQ is acknowledged ACK or DUP (a late
@@ -204,7 +206,8 @@ packet of an expired message is acked DUP), or when the peer is initialised.
 
 Every descriptor gets exactly one packet ack, except one whose ack has not
 left when a core reset reaches the block, which gets none. A peer-init command
-gets one INIT_DONE. The bits of an empty field are zero.
+gets one INIT_DONE. A peer's packet acks leave in the order in which its
+descriptors were accepted. The bits of an empty field are zero.
 
 Completion (``cmp_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,7 +232,8 @@ Completion (``cmp_data``)
      - 0 complete, 1 expired
    * - [65:50]
      - ``timestamp``
-     - ``clk`` cycle count (mod 2^16) at retirement in the slice
+     - ``clk`` cycle count (mod 2^16) at retirement, counted from the slice's
+       release from the core reset, in step in all four slices
    * - [95:66]
      - reserved
      - zero
@@ -284,9 +288,10 @@ error-status. A duplicate or out-of-window PSN is judged on its PSN alone:
 such a descriptor is never NACK_ERR.
 
 A message is opened by its first accepted packet, which records ``msg_len``.
-The ``msg_len`` of later packets is not compared with it. Covered bytes that
-pass ``msg_len`` without equalling it (compared modulo 2^24) never complete
-the message, which then ends by expiry.
+The ``msg_len`` of later packets is not compared with it. Covered bytes are
+counted modulo 2^24. A count that passes ``msg_len`` without equalling it does
+not complete the message, which then ends by expiry, unless the count wraps
+onto ``msg_len`` again.
 Opening MSN ``head + d`` also opens every unopened slot between the head and
 it, so that a message whose packets are all lost can time out. A message
 completes when its covered bytes equal the ``msg_len`` recorded at opening.
@@ -314,10 +319,12 @@ Loss detection
 
 A sweeper visits every slot of every peer once in 512 cycles. A slot is
 waiting when it is open, not complete and not expired. A waiting slot ages by
-one if, since the last visit, it received no new packet (a packet of a message
-that has since retired from the slot counts) and its peer was not initialised. Any other slot is rearmed (age
-and retry count cleared). When the age reaches ``TIMEOUT``, the block expires
-the message if its retry count already equals ``RETRIES``, and otherwise sends
+one if, since the last visit, it received no new packet (a packet counts if it
+reaches the message window while its message is still there, even if that
+message has retired since. A late packet never counts) and its peer was not
+initialised. Any other slot is rearmed (age and retry count cleared). When the
+age reaches or passes ``TIMEOUT``, the block expires the message if its retry
+count already equals or exceeds ``RETRIES``, and otherwise sends
 a timeout NACK (peer, MSN), counts a retry and restarts the age. A message
 without progress therefore gets ``RETRIES`` timeout NACKs and expires at the
 next timeout (``RETRIES`` = 0 expires at the first). ``TIMEOUT`` = 0 turns
@@ -574,6 +581,10 @@ Where requests meet
    * - expire and the completing packet of one message
      - the first to reach the window wins; the other does nothing. In the same
        cycle the completion wins. Either way one completion and one credit
+   * - a packet of an expired message and that message's retirement within a
+       few cycles
+     - acked ACK and counted. It sets progress only if it reaches the window
+       first (order free)
    * - peer init and descriptors of that peer in flight
      - stream order, as above
    * - peer init and an expire fetched before it
@@ -619,7 +630,9 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block accepts one descriptor per cycle when peers are spread over the four
-slices. A slice starts one descriptor every other cycle. The packet ack of a
+slices. A slice starts at most one descriptor every other cycle. Re-read
+bubbles and tag clears cost it starts, so a slice fed alone sustains slightly
+less. The packet ack of a
 descriptor accepted with its slice queue empty and no other ack competing is
 on ``re_tx_data`` 9 cycles after the cycle in which it was accepted (limit
 11), provided the block holds an engine credit. A retirement re-read that
@@ -772,7 +785,8 @@ Registers
 ---------
 
 Word addresses on the 12-bit AXI address; ``axi_awaddr[1:0]`` and
-``axi_araddr[1:0]`` are ignored. Byte strobes apply to RW registers. Unlisted
+``axi_araddr[1:0]`` are ignored. Byte strobes apply to RW registers, and the W
+and W1C registers ignore them. Unlisted
 addresses read 0 and ignore writes. Every response is OKAY.
 
 .. list-table::
@@ -827,12 +841,13 @@ addresses read 0 and ignore writes. Every response is OKAY.
      - ``TIMEOUT_NACKS``
      - RO
      - 0
-     - timeout NACKs sent
+     - timeout NACKs, as their word leaves on ``re_tx_data``
    * - 0x024
      - ``EXPIRES``
      - RO
      - 0
-     - expire commands issued
+     - expire commands sent to the slices, including one that finds its
+       message already complete, but not one dropped at a peer init
    * - 0x028
      - ``ACK_WORDS``
      - RO
@@ -893,7 +908,8 @@ edge in the order of the table, west to east.
      - 1, 4, 4, 16
      - fetch answer, on the pins in the second cycle after the cycle in which
        the request is on the pins. A progress bit is set by a packet of its
-       slot (not one that the ECO's length check drops) and by a peer init,
+       slot that reaches the window while its message is still there (not
+       one that the ECO's length check drops) and by a peer init,
        kept through retirement, and cleared by the fetch
    * - ``tok_exp_valid``, ``tok_exp_peer``, ``tok_exp_slot``, ``tok_exp_msn``
      - in

@@ -91,7 +91,8 @@ latency (maximum and 99th percentile) beside it.
 No flops are planned on the spine. The longest spine wires run from the
 steering register to the descriptor pins of ``u_slice3`` and from its ack pins
 back to the ack input register, about 250 to 290 um in the floorplan below. They
-must fit the slice port budget of 384 ps. The two spare cycles stay as margin
+must fit the top's part of the slice port budgets (Integration notes, section
+Slice budgets). The two spare cycles stay as margin
 for a spine stage if flat timing needs one.
 
 Credits and queue depths
@@ -489,22 +490,23 @@ Flat timing of run 009 (``flow/flat_timing.tcl``, both levels linked with
 their extracted parasitics, mode ``func``) gives the worst slack of the paths
 through each group of slice pins:
 
-=================================== ========= ====== ============ =========== ===========
-interface                           direction budget setup, SS    hold, SS    hold, FF
-=================================== ========= ====== ============ =========== ===========
-acks, ``ack_credit``                out, in   384 ps +205.3 ps    +118.5 ps   +56.4 ps
-descriptors, ``desc_credit``        in, out   384 ps +192.1 ps    +122.6 ps   +47.1 ps
-tokens                              in, out   384 ps +168.8 ps    +173.8 ps   +89.4 ps
-configuration, ``err_status``       in, out   384 ps +182.0 ps    +149.9 ps   +66.5 ps
-``rst_n``                           in        384 ps +487.3 ps    +174.0 ps   +66.4 ps
-``scan_in``, ``scan_out``           in, out   384 ps +142.7 ps    +93.3 ps    +38.3 ps
-completions, ``cmp_credit``         out, in   384 ps +188.4 ps    +101.0 ps   +46.0 ps
-=================================== ========= ====== ============ =========== ===========
+=================================== ========= ============ ============ =========== ===========
+interface                           direction first budget setup, SS    hold, SS    hold, FF
+=================================== ========= ============ ============ =========== ===========
+acks, ``ack_credit``                out, in   384 ps       +205.3 ps    +118.5 ps   +56.4 ps
+descriptors, ``desc_credit``        in, out   384 ps       +192.1 ps    +122.6 ps   +47.1 ps
+tokens                              in, out   384 ps       +168.8 ps    +173.8 ps   +89.4 ps
+configuration, ``err_status``       in, out   384 ps       +182.0 ps    +149.9 ps   +66.5 ps
+``rst_n``                           in        384 ps       +487.3 ps    +174.0 ps   +66.4 ps
+``scan_in``, ``scan_out``           in, out   384 ps       +142.7 ps    +93.3 ps    +38.3 ps
+completions, ``cmp_credit``         out, in   384 ps       +188.4 ps    +101.0 ps   +46.0 ps
+=================================== ========= ============ ============ =========== ===========
 
-Every interface keeps at least 142 ps of setup across the boundary, so the
-first budget of 384 ps each way stands as the slice's budget. The flat run
-passes in both modes, with worst setup +36.4 ps (inside the slices) and worst
-hold +9.5 ps at FF.
+Every interface keeps at least 142 ps of setup across the boundary. The budgets
+that the slice's constraints and sign-off hold are derived group by group from
+the routed top, as the Integration notes give in section Slice budgets. The
+flat run of run 009 passed in both modes, with worst setup +36.4 ps (inside the
+slices) and worst hold +9.5 ps at FF.
 
 Timing margins
 --------------

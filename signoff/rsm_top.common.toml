@@ -37,7 +37,7 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from axi_clk flops to clk flops"
+reason = "lockup latches where a scan chain passes from clk flops to axi_clk flops"
 
 [[allow]]
 what = "constant_output"
