@@ -196,7 +196,9 @@ Packet ack kinds:
   gone without completion or credit, so the engine restarts the peer's message
   credits and acks from this word on. Every message credit of the peer's old
   connection arrives in an earlier word, and the INIT_DONE word carries no
-  credit of its own peer. Timeout NACKs are not ordered against INIT_DONE. One
+  credit of its own peer. The engine may send the new connection once its
+  PEER_INIT write is answered. That connection's credits come after the
+  INIT_DONE word. Timeout NACKs are not ordered against INIT_DONE. One
   of the old connection can follow it and one of the new connection can
   precede it, and the engine acts on each by its MSN.
 
@@ -767,9 +769,12 @@ between the domains are timed as synchronous paths of one ``clk`` period.
        after release). ``desc_ready``, ``cmp_valid``, ``re_tx_valid`` and
        ``re_up`` are low from the third ``clk`` rising edge after assertion
        until initialisation ends. Credits granted before are void: the engine
-       restarts its count when ``re_up`` rises and grants afresh. An AXI
-       access that meets it is held and completes after release, with the
-       effect of one access made after the reset.
+       restarts its count when ``re_up`` rises and grants afresh.
+       ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the
+       third ``axi_clk`` rising edge after assertion until the fourth
+       ``axi_clk`` rising edge after ``rst_n`` rises, so no AXI transfer is
+       taken in between. An access taken before is held and completes after
+       release, with the effect of one access made after the reset.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - clears the AXI slave only; an access in progress is dropped without a

@@ -180,6 +180,13 @@ mask: whether a NACK_SEQ is outstanding and the window base that it reported.
 It is read for every packet ack at edge 8 and written in the next cycle, with a
 bypass for consecutive acks of one peer.
 
+A slice's credits and its peer-init reports (ack kind 6) leave the merge in the
+order in which they came in, since the engine restarts a peer's credit count at
+the INIT_DONE word. Each credit carries the number of reports that its slice
+had sent in before it, four bits, because at most nine reports wait in a slice's
+queue and input register. A report waits for the credits with its own count,
+and a credit with a higher count waits for the report.
+
 Memories
 --------
 
@@ -219,8 +226,11 @@ Clocks
 together, so every path between the domains is a synchronous path of one
 ``clk`` period, with no synchroniser and no exception. The AXI slave and the
 register file exchange accesses by a four-phase request and acknowledge
-handshake of levels. A core reset alone then holds an access, and an AXI reset
-alone drops it cleanly. No multicycle or false path is planned inside a clock.
+handshake of levels. A core reset alone holds an access that the slave has
+taken, and the slave takes no new one until the core is out of reset, because
+it reads the synchronised core reset through one flop of its own. An AXI reset
+alone drops an access cleanly. No multicycle or false path is planned inside a
+clock.
 
 Macro clocks
 ~~~~~~~~~~~~
@@ -401,7 +411,11 @@ The spine holds, from west to east: the descriptor input and steering, the ack
 merge with the ack-state register file and the reliability-engine pins at the
 south-west corner, token bank 0 under slices 0 and 1, the AXI slave and the
 register file at the south middle, token bank 1 under slices 2 and 3, and the
-completion merge at the east end. Its 17,930 um2 hold the 1,685 um2 of macros
+completion merge at the east end. The ack merge's merge stage and slice 0's
+queue are fenced in a box of 30 x 18 um beside the ack-state register file.
+Placed freely, they settled east of token bank 0, and slice 0's acks crossed
+the bank's column twice, where the global routes overflowed. The spine's
+17,930 um2 hold the 1,685 um2 of macros
 and about 2,450 um2 of cells (14,000 cells at the slice's average), so about
 23% is used. The room left serves the buffers of the spine buses and the hold
 buffers at the macro inputs.

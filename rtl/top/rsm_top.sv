@@ -385,6 +385,7 @@ module rsm_top (
   rsm_top_axi u_axi (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_sync_rst_n),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

@@ -130,6 +130,9 @@ module rsm_top_ack_merge (
     logic                 credit_head_valid;
     logic [7:0]           credit_head;
     logic [3:0]           credit_count;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0]           credit_next_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic [3:0]           held;
     logic [3:0]           ack_fill;
@@ -166,25 +169,72 @@ module rsm_top_ack_merge (
     assign init_seen[s]      = in_valid && (in_data[2:0] == KIND_INIT);
     assign init_seen_peer[s] = in_data[8:3];
 
-    // A peer-init done report must not pass a message credit that the slice sent before
-    // it, because the engine restarts its credit count at that word. The credits ahead of it
-    // are counted when it comes in, and it waits until they have gone.
-    logic [3:0] credits_ahead;
+    // A peer-init done report and the slice's message credits leave in the order in which they came in,
+    // because the engine restarts the peer's credit count at that word. Each credit carries the number of
+    // reports that came in before it, and each report waits for the credits that came in before it.
+    // At most nine reports wait in a slice (its queue and input register), so four bits never wrap onto one.
+    logic [3:0] inits_in;    // reports taken in
+    logic [3:0] inits_out;   // reports sent
+    logic [3:0] credit_tag;
+    logic [3:0] credit_next_tag;
+    logic       credit_clear;
+    logic       clear_next;
     logic       init_head;
+    logic       init_grant;
     logic       init_wait;
+
+    assign init_head  = (ack_candidate[s][42:40] == KIND_INIT);
+    assign init_grant = ack_grant[s] && init_head;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits_ahead <= '0;
-      end else if (init_seen[s]) begin
-        credits_ahead <= credit_count + {3'd0, in_credit} - {3'd0, credit_grant[s]};
-      end else if (credit_grant[s] && (credits_ahead != '0)) begin
-        credits_ahead <= credits_ahead - 4'd1;
+        inits_in  <= '0;
+        inits_out <= '0;
+      end else begin
+        inits_in  <= inits_in + {3'd0, init_seen[s]};
+        inits_out <= inits_out + {3'd0, init_grant};
       end
     end
 
-    assign init_head = (ack_candidate[s][42:40] == KIND_INIT);
-    assign init_wait = ack_head_valid ? (credits_ahead != '0) : ((credit_count != '0) || in_credit);
+    // The head credit may leave once every report that came in before it has left. Its clearance is
+    // formed a cycle ahead, so that the tag compare stays off the arbitration path: each tag that can be
+    // at the head next is compared with both counts of reports sent, and the grants only select.
+    logic [3:0] sent_one;
+    logic       stay_now;
+    logic       stay_one;
+    logic       behind_now;
+    logic       behind_one;
+    logic       push_now;
+    logic       push_one;
+
+    assign sent_one   = inits_out + 4'd1;
+    assign stay_now   = (credit_tag == inits_out);
+    assign stay_one   = (credit_tag == sent_one);
+    assign behind_now = (credit_next_tag == inits_out);
+    assign behind_one = (credit_next_tag == sent_one);
+    assign push_now   = (inits_in == inits_out);
+    assign push_one   = (inits_in == sent_one);
+
+    always_comb begin
+      if (credit_grant[s] && (credit_count > 4'd1)) begin
+        clear_next = init_grant ? behind_one : behind_now;
+      end else if (!credit_grant[s] && credit_head_valid) begin
+        clear_next = init_grant ? stay_one : stay_now;
+      end else begin
+        clear_next = in_credit && (init_grant ? push_one : push_now);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_clear <= 1'b0;
+      end else begin
+        credit_clear <= clear_next;
+      end
+    end
+
+    // A credit in a report's own word counts as ahead of it.
+    assign init_wait = credit_clear || (!ack_head_valid && in_credit);
 
     // An ack that finds its queue empty is offered straight from the input register.
     assign ack_request[s]   = (ack_head_valid || in_ack) && !(init_head && init_wait);
@@ -205,25 +255,27 @@ module rsm_top_ack_merge (
       .pop        (ack_pop),
       .head_valid (ack_head_valid),
       .head_data  (ack_head),
+      .next_data  (),
       .count      (ack_count)
     );
 
     rsm_top_queue #(
-      .WIDTH (8),
+      .WIDTH (12),
       .DEPTH (8)
     ) u_credits (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (in_credit),
-      .push_data  (global_peer(in_data[47:42], 2'(s))),
+      .push_data  ({inits_in, global_peer(in_data[47:42], 2'(s))}),
       .pop        (credit_grant[s]),
       .head_valid (credit_head_valid),
-      .head_data  (credit_head),
+      .head_data  ({credit_tag, credit_head}),
+      .next_data  ({credit_next_tag, credit_next_unused}),
       .count      (credit_count)
     );
 
-    assign credit_request[s]   = credit_head_valid;
+    assign credit_request[s]   = credit_clear;
     assign credit_candidate[s] = credit_head;
 
     // A slice word holds up to one entry in each queue. Its credit goes back once the
@@ -505,6 +557,29 @@ module rsm_top_ack_merge (
       re_tx_valid <= merge_word;
       tmo_sent    <= merge_tmo;
     end
+  end
+
+  // CHECKS
+  // A random start can hold the synchronised reset high for its first edges, so the checks wait
+  // until it has been low at two edges in a row. The initial block keeps a random start from arming them.
+  logic reset_low_q;
+  logic reset_seen_q;
+
+  initial begin
+    reset_low_q  = 1'b0;
+    reset_seen_q = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_low_q  <= rst_n === 1'b0;
+    reset_seen_q <= reset_seen_q || (reset_low_q && rst_n === 1'b0);
+  end
+
+  // The clearance formed a cycle ahead equals the head credit's own compare.
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen_q)
+                     g_slice[s].credit_clear == (g_slice[s].credit_head_valid
+                                                 && (g_slice[s].credit_tag == g_slice[s].inits_out)));
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rsm_top_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        core_rst_n,         // synchronised core reset, on clk
   input  logic        scan_en,
 
   input  logic        axi_awvalid,
@@ -52,6 +53,15 @@ module rsm_top_axi (
   logic        idle;
   logic        finish;
 
+  // CORE RESET
+  // The register file holds every access while the core is in reset, so the slave takes no new one
+  // then. The clocks are synchronous, so a plain flop brings the synchronised reset over.
+  logic core_up;
+
+  always_ff @(posedge axi_clk) begin
+    core_up <= core_rst_n;
+  end
+
   // ADDRESS AND DATA HOLDING
   assign aw_take = axi_awvalid && axi_awready;
   assign w_take  = axi_wvalid && axi_wready;
@@ -76,9 +86,9 @@ module rsm_top_axi (
       aw_held     <= (aw_held && !start_write) || aw_take;
       w_held      <= (w_held && !start_write) || w_take;
       ar_held     <= (ar_held && !start_read) || ar_take;
-      axi_awready <= !((aw_held && !start_write) || aw_take);
-      axi_wready  <= !((w_held && !start_write) || w_take);
-      axi_arready <= !((ar_held && !start_read) || ar_take);
+      axi_awready <= core_up && !((aw_held && !start_write) || aw_take);
+      axi_wready  <= core_up && !((w_held && !start_write) || w_take);
+      axi_arready <= core_up && !((ar_held && !start_read) || ar_take);
     end
   end
 

@@ -63,6 +63,7 @@ module rsm_top_cmp_merge (
       .pop        (grant[s]),
       .head_valid (request[s]),
       .head_data  (head),
+      .next_data  (),
       .count      (unused_count)
     );
 

@@ -11,6 +11,7 @@ module rsm_top_queue #(
   input  logic                   pop,
   output logic                   head_valid,
   output logic [WIDTH-1:0]       head_data,
+  output logic [WIDTH-1:0]       next_data,   // the entry behind the head
   output logic [$clog2(DEPTH):0] count
 );
 
@@ -62,6 +63,7 @@ module rsm_top_queue #(
 
   assign head_valid = (count != '0);
   assign head_data  = entries[read_pointer];
+  assign next_data  = entries[read_pointer + 1'b1];
 
   // CHECKS
   // A random start can hold the synchronised reset high for its first edges, so the checks wait

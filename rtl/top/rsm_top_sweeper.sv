@@ -279,6 +279,7 @@ module rsm_top_sweeper (
     .pop        (record_pop),
     .head_valid (record_valid),
     .head_data  (record),
+    .next_data  (),
     .count      (queue_count)
   );
 
