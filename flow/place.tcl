@@ -147,6 +147,18 @@ foreach point $points {
     set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
   }
   $tie_net setDoNotTouch 1
+
+  # A group that lands in a fenced region joins it, or legalisation would push it out.
+  set start [ord::microns_to_dbu $x]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$start >= [$box xMin] && $start < [$box xMax] && $row_y >= [$box yMin] && $row_y < [$box yMax]} {
+        foreach inst $members {
+          $region addInst $inst
+        }
+      }
+    }
+  }
   report_line "spare_group $group $where [format {%.2f %.2f} $x [ord::dbu_to_microns $row_y]]"
   incr group
 }
