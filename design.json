@@ -52,7 +52,7 @@
       "+test=errors,credit_caps",
       "+test=axi",
       "+test=models,init_reread",
-      "+test=workload +seed=2"
+      "+test=workload,init_credit_order,axi_core_reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

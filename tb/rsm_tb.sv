@@ -190,6 +190,15 @@ module rsm_tb;
   bit [15:0] init_head[256];     // head given to the peer's last peer-init command
   longint    init_done_at[256][$];
 
+  // credits of a new connection, watched on peers whose old connection can return none
+  bit        renewed[256];       // set when the peer-init write is answered
+  bit        renewed_done[256];  // the INIT_DONE of that command has been sent
+  int        renewed_held[256];  // new-connection credits that came before the INIT_DONE
+  longint    renewed_credit_at[256]; // port cycle of its last new-connection credit
+  int        renewed_in_word;    // new-connection credits in the INIT_DONE word
+  int        renewed_before;     // in a word before it
+  int        renewed_after;      // in a word after it
+
   // AXI master
   typedef struct {
     int        id;
@@ -289,6 +298,8 @@ module rsm_tb;
         credit_mark[p] = 0;
         init_head[p] = 0;
         init_done_at[p].delete();
+        renewed[p] = 0;
+        renewed_held[p] = 0;
       end
       cmp_log.delete();
       tmo_log.delete();
@@ -452,6 +463,11 @@ module rsm_tb;
           init_done_at[ack_peer].push_back(cycle);
           traffic.credited[ack_peer] = init_head[ack_peer];
           credit_mark[ack_peer] = credit_count[ack_peer];
+          renewed_done[ack_peer] = 1;
+          while (renewed_held[ack_peer] > 0) begin
+            count_credit(ack_peer);
+            renewed_held[ack_peer]--;
+          end
         end
       end
     end
@@ -459,10 +475,13 @@ module rsm_tb;
       if ($isunknown(re_tx_data[35:28])) begin
         fail($sformatf("unknown credit peer in %h", re_tx_data));
       end else begin
-        model.observe_credit(credit_peer, cycle);
-        traffic.credit(credit_peer);
-        credit_count[credit_peer]++;
-        credit_cycle[credit_peer].push_back(cycle);
+        if (judge_credit_order(credit_peer, kind == KIND_INIT_DONE && ack_peer == credit_peer)) begin
+          count_credit(credit_peer);
+        end else begin
+          // Counted once the INIT_DONE has come, so that an early credit gives one error and the model does not
+          // charge it to the old connection.
+          renewed_held[credit_peer]++;
+        end
       end
     end
     if (tmo_valid) begin
@@ -478,6 +497,36 @@ module rsm_tb;
         traffic.timeout(tmo_peer, tmo_msn);
       end
     end
+  endfunction
+
+  function automatic void count_credit(int peer);
+    model.observe_credit(peer, cycle);
+    traffic.credit(peer);
+    credit_count[peer]++;
+    credit_cycle[peer].push_back(cycle);
+  endfunction
+
+  // The INIT_DONE word carries no credit of its own peer, and on a watched peer every credit belongs to the new
+  // connection, so it must come in a word after the INIT_DONE. Returns 0 for a credit that came before it.
+  function automatic bit judge_credit_order(int peer, bit in_done_word);
+    if (!renewed[peer]) begin
+      if (in_done_word) begin
+        fail($sformatf("peer %0d: message credit in its own INIT_DONE word", peer));
+      end
+      return 1;
+    end
+    renewed_credit_at[peer] = cycle;
+    if (in_done_word) begin
+      renewed_in_word++;
+      fail($sformatf("peer %0d: credit of the new connection in the INIT_DONE word", peer));
+    end else if (!renewed_done[peer]) begin
+      renewed_before++;
+      fail($sformatf("peer %0d: credit of the new connection in a word before the INIT_DONE", peer));
+      return 0;
+    end else begin
+      renewed_after++;
+    end
+    return 1;
   endfunction
 
   // Credits count when re_up is high in the cycle, and the engine starts afresh whenever re_up is low.
@@ -2485,6 +2534,231 @@ module rsm_tb;
     check_registers("peer init over an expire");
   endtask
 
+  // INIT CREDIT ORDER
+  // The engine withholds its credits while acks of a blocking peer wait in the top's queue of a slice. A peer of
+  // that slice with no open message is initialised, and its new connection sends one message as soon as the
+  // write is answered. That message can retire while the INIT_DONE still waits, and its credit must still leave
+  // in a word after the INIT_DONE.
+
+  // The engine stops granting, and the block spends the credits it holds on DUPs of a peer of another slice.
+  task automatic spend_engine_credits(input int spare);
+    int id;
+    credit_permille = 0;
+    while (engine_credits > engine_words) begin
+      id = push_desc(pkt(spare, model.peers[spare].base - 16'd1, 0, 0, 64, 64));
+      expect_kind(id, KIND_DUP, "spending the engine credits");
+    end
+  endtask
+
+  // Packets ahead of the window: a NACK_SEQ, then NACK_DROPs.
+  task automatic queue_blocking_acks(input int peer, input int count);
+    bit [15:0] base;
+    base = model.peers[peer].base;
+    for (int k = 0; k < count; k++) begin
+      void'(push_desc(pkt(peer, base + 16'(WINDOW + k), model.peers[peer].head, 0, 64, 64)));
+    end
+    wait_sent();
+  endtask
+
+  // PEER_INIT_ARG, then the PEER_INIT write, of a peer whose old connection has no open message.
+  task automatic issue_watched_init(input int peer, input bit [15:0] base, input bit [15:0] head, output int write_id);
+    if (model.peer_busy(peer)) begin
+      abort($sformatf("init credit order: peer %0d is not quiet before its init", peer));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (model.peers[peer].open[slot]) begin
+        abort($sformatf("init credit order: peer %0d has an open message before its init", peer));
+      end
+    end
+    reg_write(REG_PEER_INIT_ARG, {head, base});
+    note_init(peer, base, head);
+    axi_issue_write(REG_PEER_INIT, 32'(peer), 4'hF, 0, 0, write_id);
+  endtask
+
+  // From the write's answer on, every credit of the peer belongs to its new connection.
+  function automatic void watch_renewed(int peer);
+    renewed[peer] = 1;
+    renewed_done[peer] = 0;
+    renewed_credit_at[peer] = -1;
+  endfunction
+
+  task automatic wait_credit(input int peer, input int count, input int limit, input string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (credit_count[peer] < count && cycle < deadline) begin
+      tick();
+    end
+    if (credit_count[peer] < count) begin
+      abort($sformatf("%s: no message credit for peer %0d within %0d cycles", what, peer, limit));
+    end
+  endtask
+
+  function automatic string order_text(int peer);
+    longint done_at;
+    done_at = init_done_at[peer].size() > 0 ? init_done_at[peer][$] : -1;
+    if (renewed_credit_at[peer] < 0) begin
+      return "no credit";
+    end
+    return $sformatf("credit %s (INIT_DONE at cycle %0d, credit at %0d)",
+                     renewed_credit_at[peer] == done_at ? string'("in the INIT_DONE word") :
+                     renewed_credit_at[peer] < done_at ? string'("before the INIT_DONE") :
+                     string'("after the INIT_DONE"), done_at, renewed_credit_at[peer]);
+  endfunction
+
+  // One init with one message of the new connection.
+  task automatic credit_order_trial(input int trial, input int waiting, input int delay, input int resume);
+    int slice;
+    int p;
+    int blocker;
+    int write_id;
+    int id;
+    int credits;
+    bit answered;
+    bit [15:0] base;
+    bit [15:0] head;
+    longint answered_at;
+    string what;
+    slice = trial % 4;
+    p = peer_of(slice, 1 + trial / 4);
+    blocker = peer_of(slice, 32 + trial / 4);
+    what = $sformatf("init credit order, trial %0d", trial);
+    base = model.peers[p].base + 16'(300 + 7 * trial);
+    head = model.peers[p].head + 16'(11 + trial);
+    credits = credit_count[p];
+
+    spend_engine_credits(peer_of(slice ^ 1, 63));
+    queue_blocking_acks(blocker, waiting);
+    issue_watched_init(p, base, head, write_id);
+    axi_wait(write_id, 2000, answered);
+    answered_at = cycle;
+    watch_renewed(p);
+    tick(delay);
+    id = push_desc(pkt(p, base, head, 0, 5, 5));
+    wait_accepted(id);
+    tick(resume);
+    credit_permille = 1000;
+    expect_kind(id, KIND_ACK, what);
+    expect_cmp(p, head, 5, 2'd0, 2000, what);
+    wait_credit(p, credits + 1, 2000, what);
+    quiesce(what, 64);
+    renewed[p] = 0;
+    $display("%s: slice %0d, peer %0d behind %0d acks of peer %0d, descriptor taken %0d cycles after the answer, engine credits %0d cycles later: %s",
+             what, slice, p, waiting, blocker, model.accepted_at[id] - answered_at, resume, order_text(p));
+  endtask
+
+  // Two inits of one slice wait behind the blocking acks at once. The second command is written after the first
+  // write's answer and must be taken, which it can be only after the first INIT_DONE has reached the top, before
+  // the engine grants again. The engine grants at a fixed cycle whatever the second write does, so that a
+  // command held for engine credits shows as a missed case and not as a stall.
+  task automatic credit_order_two_inits(input int slice, input int waiting, input int gap, input int resume);
+    int p;
+    int q;
+    int blocker;
+    int first_write;
+    int second_write;
+    int pending_read;
+    int first_id;
+    int second_id;
+    int credits[2];
+    bit answered;
+    bit [15:0] base;
+    bit [15:0] head;
+    longint resume_at;
+    longint taken_at;
+    longint deadline;
+    string what;
+    p = peer_of(slice, 20);
+    q = peer_of(slice, 21);
+    blocker = peer_of(slice, 50);
+    base = 16'h0700 + 16'(slice);
+    head = 16'h0090 + 16'(slice);
+    what = $sformatf("init credit order, two inits in slice %0d", slice);
+    credits[0] = credit_count[p];
+    credits[1] = credit_count[q];
+
+    spend_engine_credits(peer_of(slice ^ 1, 63));
+    queue_blocking_acks(blocker, waiting);
+    issue_watched_init(p, base, head, first_write);
+    axi_wait(first_write, 2000, answered);
+    watch_renewed(p);
+    first_id = push_desc(pkt(p, base, head, 0, 5, 5));
+    wait_accepted(first_id);
+    resume_at = model.accepted_at[first_id] + resume;
+    tick(gap);
+    issue_watched_init(q, base + 16'd1, head + 16'd1, second_write);
+    second_id = -1;
+    pending_read = -1;
+    taken_at = -1;
+    deadline = cycle + 3000;
+    while ((second_id < 0 || taken_at < 0 || cycle < resume_at) && cycle < deadline) begin
+      if (cycle >= resume_at) begin
+        credit_permille = 1000;
+      end
+      if (second_id < 0 && axi_state[second_write] != 0) begin
+        watch_renewed(q);
+        second_id = push_desc(pkt(q, base + 16'd1, head + 16'd1, 0, 5, 5));
+      end
+      // PEER_INIT[0] shows the second command still pending
+      if (second_id >= 0 && taken_at < 0 && pending_read < 0) begin
+        axi_issue_read(REG_PEER_INIT, 0, pending_read);
+      end
+      if (pending_read >= 0 && axi_state[pending_read] != 0) begin
+        if (axi_rdata_of[pending_read][0] == 1'b0) begin
+          taken_at = cycle;
+        end
+        pending_read = -1;
+      end
+      tick();
+    end
+    if (second_id < 0) begin
+      abort($sformatf("%s: the second PEER_INIT write got no answer", what));
+    end
+    if (taken_at < 0) begin
+      abort($sformatf("%s: the second command was not taken", what));
+    end
+    credit_permille = 1000;
+    expect_kind(first_id, KIND_ACK, what);
+    expect_kind(second_id, KIND_ACK, what);
+    expect_cmp(p, head, 5, 2'd0, 2000, what);
+    expect_cmp(q, head + 16'd1, 5, 2'd0, 2000, what);
+    wait_credit(p, credits[0] + 1, 2000, what);
+    wait_credit(q, credits[1] + 1, 2000, what);
+    quiesce(what, 64);
+    renewed[p] = 0;
+    renewed[q] = 0;
+    if (taken_at >= resume_at) begin
+      $display("%s: the second command was taken only after the engine granted again, so the two INIT_DONE words did not wait together",
+               what);
+    end
+    $display("%s behind %0d acks: second command written %0d cycles after the first descriptor, taken %0d cycles before the engine granted again",
+             what, waiting, gap, resume_at - taken_at);
+    $display("%s: peer %0d %s", what, p, order_text(p));
+    $display("%s: peer %0d %s", what, q, order_text(q));
+  endtask
+
+  // waiting acks, cycles from the write's answer to the descriptor, cycles until the engine grants again
+  localparam int ORDER_CASES[16][3] = '{
+    '{0, 0, 150}, '{0, 1, 20}, '{0, 2, 2}, '{0, 3, 8},
+    '{1, 0, 150}, '{1, 2, 10}, '{2, 0, 10}, '{2, 2, 14},
+    '{3, 0, 150}, '{4, 0, 8}, '{4, 1, 20}, '{4, 3, 150},
+    '{4, 2, 2}, '{6, 0, 150}, '{12, 0, 150}, '{12, 3, 20}
+  };
+
+  task automatic test_init_credit_order();
+    renewed_in_word = 0;
+    renewed_before = 0;
+    renewed_after = 0;
+    foreach (ORDER_CASES[k]) begin
+      credit_order_trial(k, ORDER_CASES[k][0], ORDER_CASES[k][1], ORDER_CASES[k][2]);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      credit_order_two_inits(slice, 1 + slice, slice[0] ? 40 : 0, 150);
+    end
+    $display("init credit order: %0d inits, the new connection's credit in the INIT_DONE word in %0d, before it in %0d, after it in %0d",
+             $size(ORDER_CASES) + 8, renewed_in_word, renewed_before, renewed_after);
+    check_registers("init credit order");
+  endtask
+
   // WINDOW
   task automatic test_window();
     int w1;
@@ -3626,6 +3900,187 @@ module rsm_tb;
     check_registers("axi");
   endtask
 
+  // AXI PORT IN A CORE RESET
+  // The AXI domain stays up while rst_n is low. The port serves the register file, which is core logic, so
+  // awready, wready and arready are low from the third axi_clk rising edge after rst_n falls until the fourth
+  // after it rises, and no AW, W or AR handshake completes in between. The master raises a write of TIMEOUT
+  // and a read of ID after axi_clk rising edge raise_edge, counted from the fall, and holds them until their
+  // handshakes. fall_phase[0] puts the fall just before an axi_clk rising edge, fall_phase[1] in the high
+  // phase of clk.
+  task automatic axi_core_reset_trial(input int trial, input int length, input int fall_phase, input int raise_edge,
+                                      inout int rise_axi[$], inout int rise_clk[$]);
+    int write_id;
+    int read_id;
+    int clk_edge;
+    int axi_edge;
+    int after_rise;
+    int axi_after_rise;
+    int bad_edge;
+    int taken[3];
+    int low_seen[3];
+    int high_again[3];
+    int clk_of_axi[int];
+    bit answered;
+    bit [2:0] readies;
+    bit [2:0] valids;
+    bit [31:0] value;
+    string what;
+    string names[3];
+    names = '{"awready", "wready", "arready"};
+    value = 32'h20 + 32'(trial);
+    what = $sformatf("axi core reset, trial %0d (%0d cycles, fall before an axi_clk %s edge, clk %s)", trial, length,
+                     fall_phase[0] ? string'("rising") : string'("falling"),
+                     fall_phase[1] ? string'("high") : string'("low"));
+    foreach (taken[i]) begin
+      taken[i] = -1;
+      low_seen[i] = 0;
+      high_again[i] = -1;
+    end
+    bad_edge = -1;
+    clk_of_axi[0] = 0;
+
+    // at this step the next clk rising edge is an axi_clk rising edge when axi_clk is low, and a fall in the high
+    // phase of clk comes after that edge
+    tick();
+    while (axi_clk !== (fall_phase[0] == fall_phase[1])) begin
+      tick();
+    end
+    if (fall_phase[1]) begin
+      #(period_ns / 2.0);
+      core_assert_lag = 1;
+      rst_n = 1'b0;
+      tick();
+      core_assert_lag = 0;
+    end else begin
+      rst_n = 1'b0;
+    end
+
+    // each pass is one step before clk rising edge clk_edge after the fall
+    clk_edge = 0;
+    axi_edge = 0;
+    after_rise = 0;
+    axi_after_rise = 0;
+    while (rst_n !== 1'b1 || after_rise < 40) begin
+      clk_edge++;
+      if (rst_n !== 1'b1 && clk_edge == length + 1) begin
+        rst_n = 1'b1;
+      end
+      if (rst_n === 1'b1) begin
+        after_rise++;
+      end
+      if (axi_clk === 1'b0) begin
+        axi_edge++;
+        if (rst_n === 1'b1) begin
+          axi_after_rise++;
+          clk_of_axi[axi_after_rise] = after_rise;
+        end
+        readies = {axi_arready === 1'b1, axi_wready === 1'b1, axi_awready === 1'b1};
+        valids = {axi_arvalid, axi_wvalid, axi_awvalid};
+        // until its handshake, a ready that was low and is high again has risen after the reset
+        for (int i = 0; i < 3; i++) begin
+          if (taken[i] < 0) begin
+            if (axi_edge >= 4 && !readies[i]) begin
+              low_seen[i] = 1;
+            end
+            if (rst_n === 1'b1 && readies[i] && low_seen[i] && high_again[i] < 0) begin
+              high_again[i] = axi_after_rise;
+            end
+            if (readies[i] && valids[i]) begin
+              taken[i] = axi_edge;
+            end
+          end
+        end
+        if (axi_edge >= 4 && (rst_n !== 1'b1 || axi_after_rise <= 4) && readies != 3'b000 && bad_edge < 0) begin
+          string high;
+          high = "";
+          for (int i = 0; i < 3; i++) begin
+            if (readies[i]) begin
+              if (high.len() > 0) begin
+                high = {high, ", "};
+              end
+              high = {high, names[i]};
+            end
+          end
+          bad_edge = axi_edge;
+          fail($sformatf("%s: %s high at axi_clk edge %0d after rst_n fell, %s", what, high, axi_edge,
+                         rst_n !== 1'b1 ? string'("with rst_n low") :
+                         $sformatf("edge %0d after it rose", axi_after_rise)));
+        end
+        if (axi_edge == raise_edge) begin
+          axi_issue_write(REG_TIMEOUT, value, 4'hF, 0, 0, write_id);
+          axi_issue_read(REG_ID, 0, read_id);
+        end
+      end
+      tick();
+    end
+
+    axi_wait(write_id, 2000, answered);
+    axi_wait(read_id, 2000, answered);
+    if (axi_done_cycle[write_id] <= core_release_cycle || axi_done_cycle[read_id] <= core_release_cycle) begin
+      fail($sformatf("%s: an access answered before rst_n rose", what));
+    end
+    if (axi_rdata_of[read_id] != ID_VALUE) begin
+      fail($sformatf("%s: ID reads 0x%08h", what, axi_rdata_of[read_id]));
+    end
+    wait_core_up();
+    model.reg_write(REG_TIMEOUT, value, 4'hF);
+    reg_expect(REG_TIMEOUT, value, $sformatf("%s, the held write", what));
+    if (bad_edge >= 0) begin
+      $display("%s: AW taken at axi_clk edge %0d, W at %0d, AR at %0d after the fall, rst_n rose before edge %0d",
+               what, taken[0], taken[1], taken[2], axi_edge - axi_after_rise + 1);
+    end
+    if (raise_edge < 3) begin
+      $display("%s: access raised after edge %0d, AW taken at edge %0d, W at %0d, AR at %0d, answered %0d and %0d cycles after rst_n rose",
+               what, raise_edge, taken[0], taken[1], taken[2], axi_done_cycle[write_id] - core_release_cycle,
+               axi_done_cycle[read_id] - core_release_cycle);
+      return;
+    end
+    // a ready that was low rose at the axi_clk edge before the one that first sampled it high
+    for (int i = 0; i < 3; i++) begin
+      if (high_again[i] >= 0) begin
+        rise_axi.push_back(high_again[i] - 1);
+        rise_clk.push_back(clk_of_axi[high_again[i] - 1]);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (high_again[i] < 0) begin
+        $display("%s: %s %s", what, names[i], low_seen[i] ? string'("did not rise") :
+                 string'("was not low before its handshake"));
+      end else begin
+        $display("%s: %s rises at axi_clk edge %0d after rst_n rose (clk edge %0d)", what, names[i],
+                 high_again[i] - 1, clk_of_axi[high_again[i] - 1]);
+      end
+    end
+  endtask
+
+  localparam int CORE_RESET_LENGTHS[5] = '{8, 13, 27, 40, 48};
+
+  task automatic test_axi_core_reset();
+    int rise_axi[$];
+    int rise_clk[$];
+    int trial;
+    trial = 0;
+    foreach (CORE_RESET_LENGTHS[k]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        axi_core_reset_trial(trial, CORE_RESET_LENGTHS[k], phase, 4, rise_axi, rise_clk);
+        trial++;
+      end
+    end
+    // an access taken before the readies fall is held until the release
+    for (int phase = 0; phase < 4; phase++) begin
+      axi_core_reset_trial(trial, phase < 2 ? 8 : 24, phase, 1, rise_axi, rise_clk);
+      trial++;
+    end
+    rise_axi.sort();
+    rise_clk.sort();
+    if (rise_axi.size() > 0) begin
+      $display("axi core reset: the readies rise at axi_clk edge %0d to %0d after rst_n rose, clk edge %0d to %0d",
+               rise_axi[0], rise_axi[$], rise_clk[0], rise_clk[$]);
+    end
+    quiesce("axi core reset");
+    check_registers("axi core reset");
+  endtask
+
   // MODELS
   // Directed cases of requests that meet in one slice.
   task automatic test_models();
@@ -4214,9 +4669,11 @@ module rsm_tb;
       "workload":    test_workload();
       "latency":     test_latency();
       "resets":      test_resets();
+      "axi_core_reset": test_axi_core_reset();
       "loss":        test_loss();
       "expire_race": test_expire_race();
       "peer_init":   test_peer_init();
+      "init_credit_order": test_init_credit_order();
       "window":      test_window();
       "window_spacing": test_window_spacing();
       "coverage_carry": test_coverage_carry();
