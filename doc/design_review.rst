@@ -784,3 +784,54 @@ A reading of release 2.0 found these.
        the slice's, and every ECO level's goals follow its own base's slack
        less the ECO's allowance.
      - Run 018; the goals of the six ECO levels.
+
+Reading of release 2.1
+----------------------
+
+A reading of release 2.1 at the top's ports found these. Both are fixed in
+the RTL of the top, which was laid out again (run 019).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Y1
+     - Peers p and f share a slice, and the engine withholds credits while
+       twelve acks of f wait in the top's ack queue of that slice. A PEER_INIT
+       of p is answered, and a descriptor of p sent at once completes and
+       retires. Its credit is granted on its own and leaves in p's INIT_DONE
+       word, or in a word before it, so an engine that restarts p's count at
+       INIT_DONE counts the new connection one credit short.
+     - high
+     - Each credit carries the number of peer-init reports that its slice had
+       sent in before it. A report waits for the credits with its own count,
+       and a credit with a higher count waits for the report (specification,
+       section Units).
+     - ``init_credit_order``
+   * - Y2
+     - ``rst_n`` low for 8 to 48 cycles while the AXI domain runs. A write and
+       a read raised from the fourth ``axi_clk`` edge after its fall are taken
+       at once, while the core is still in reset, against the rule that no
+       port accepts a transfer while the logic behind it is in reset.
+     - medium
+     - The slave's readies also need the synchronised core reset, brought
+       over by one flop: low from the third ``axi_clk`` edge after ``rst_n``
+       falls until the fourth after it rises (Interface page, section Clocks
+       and resets).
+     - ``axi_core_reset``
+   * - Y3
+     - TIMEOUT 1, RETRIES 1. A packet of message 0 is acked ACK in the last
+       cycles before the expired message 0 retires, and reaches the window
+       after it. It sets no progress, so message 8, opened through the gap,
+       gets its first timeout NACK 1,024 cycles after message 0's, where the
+       Interface page promised 1,536.
+     - low
+     - The behaviour is kept, since message 8 has no packet, and the Interface
+       page now says that a packet counts only if it reaches the window while
+       its message is still there.
+     - none; the order is free (Interface page, section Where requests meet)
