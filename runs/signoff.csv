@@ -104,19 +104,19 @@ rsm_top,bench_loaded_ack_latency_max,30
 rsm_top,bench_loaded_ack_latency_p99,25
 rsm_top,bench_retire_wait_cycles,8096
 rsm_top,bench_retire_wait_retirements,134
-rsm_top,cell_area_um2,2900.18
+rsm_top,cell_area_um2,3040.97
 rsm_top,core_area_um2,18639.9
 rsm_top,die_area_um2,89145.8
 rsm_top,excepted_endpoints,16
 rsm_top,exceptions,6
-rsm_top,hold_slack_ns,0.00395
+rsm_top,hold_slack_ns,0.003998
 rsm_top,max_delays_ns,0.96
 rsm_top,period_ns,0.96
 rsm_top,power_mw,146.607
-rsm_top,setup_slack_ns,0.111037
-rsm_top,synth_cells,11885
-rsm_top,timed_endpoints,21278
-rsm_top,wire_length_um,282301
+rsm_top,setup_slack_ns,0.087804
+rsm_top,synth_cells,12485
+rsm_top,timed_endpoints,21876
+rsm_top,wire_length_um,300262
 rsm_top_eco,bench_ack_latency_cycles,9
 rsm_top_eco,bench_cycles,27120
 rsm_top_eco,bench_desc_per_kcycle,1000
@@ -125,19 +125,19 @@ rsm_top_eco,bench_loaded_ack_latency_max,30
 rsm_top_eco,bench_loaded_ack_latency_p99,25
 rsm_top_eco,bench_retire_wait_cycles,8096
 rsm_top_eco,bench_retire_wait_retirements,134
-rsm_top_eco,cell_area_um2,2900.18
+rsm_top_eco,cell_area_um2,3040.97
 rsm_top_eco,core_area_um2,18639.9
 rsm_top_eco,die_area_um2,89145.8
 rsm_top_eco,excepted_endpoints,16
 rsm_top_eco,exceptions,6
-rsm_top_eco,hold_slack_ns,0.00395
+rsm_top_eco,hold_slack_ns,0.003998
 rsm_top_eco,max_delays_ns,0.96
 rsm_top_eco,period_ns,0.96
 rsm_top_eco,power_mw,146.777
-rsm_top_eco,setup_slack_ns,0.111037
-rsm_top_eco,synth_cells,11885
-rsm_top_eco,timed_endpoints,21278
-rsm_top_eco,wire_length_um,282301
+rsm_top_eco,setup_slack_ns,0.087804
+rsm_top_eco,synth_cells,12485
+rsm_top_eco,timed_endpoints,21876
+rsm_top_eco,wire_length_um,300262
 rsm_top_eco2,bench_ack_latency_cycles,9
 rsm_top_eco2,bench_cycles,27120
 rsm_top_eco2,bench_desc_per_kcycle,1000
@@ -154,19 +154,19 @@ rsm_top_eco2,bench_loaded_ack_latency_max,30
 rsm_top_eco2,bench_loaded_ack_latency_p99,25
 rsm_top_eco2,bench_retire_wait_cycles,8096
 rsm_top_eco2,bench_retire_wait_retirements,134
-rsm_top_eco2,cell_area_um2,2900.18
+rsm_top_eco2,cell_area_um2,3040.97
 rsm_top_eco2,core_area_um2,18639.9
 rsm_top_eco2,die_area_um2,89145.8
 rsm_top_eco2,excepted_endpoints,16
 rsm_top_eco2,exceptions,6
-rsm_top_eco2,hold_slack_ns,0.00395
+rsm_top_eco2,hold_slack_ns,0.003998
 rsm_top_eco2,max_delays_ns,0.96
 rsm_top_eco2,period_ns,0.96
 rsm_top_eco2,power_mw,148.147
-rsm_top_eco2,setup_slack_ns,0.111037
-rsm_top_eco2,synth_cells,11885
-rsm_top_eco2,timed_endpoints,21278
-rsm_top_eco2,wire_length_um,282301
+rsm_top_eco2,setup_slack_ns,0.087804
+rsm_top_eco2,synth_cells,12485
+rsm_top_eco2,timed_endpoints,21876
+rsm_top_eco2,wire_length_um,300262
 rsm_top_eco3,bench_ack_latency_cycles,9
 rsm_top_eco3,bench_cycles,27120
 rsm_top_eco3,bench_desc_per_kcycle,1000
@@ -183,16 +183,16 @@ rsm_top_eco3,bench_loaded_ack_latency_max,30
 rsm_top_eco3,bench_loaded_ack_latency_p99,25
 rsm_top_eco3,bench_retire_wait_cycles,8052
 rsm_top_eco3,bench_retire_wait_retirements,129
-rsm_top_eco3,cell_area_um2,2900.18
+rsm_top_eco3,cell_area_um2,3040.97
 rsm_top_eco3,core_area_um2,18639.9
 rsm_top_eco3,die_area_um2,89145.8
 rsm_top_eco3,excepted_endpoints,16
 rsm_top_eco3,exceptions,6
-rsm_top_eco3,hold_slack_ns,0.00395
+rsm_top_eco3,hold_slack_ns,0.003998
 rsm_top_eco3,max_delays_ns,0.96
 rsm_top_eco3,period_ns,0.96
 rsm_top_eco3,power_mw,148.154
-rsm_top_eco3,setup_slack_ns,0.111037
-rsm_top_eco3,synth_cells,11885
-rsm_top_eco3,timed_endpoints,21278
-rsm_top_eco3,wire_length_um,282301
+rsm_top_eco3,setup_slack_ns,0.087804
+rsm_top_eco3,synth_cells,12485
+rsm_top_eco3,timed_endpoints,21876
+rsm_top_eco3,wire_length_um,300262
