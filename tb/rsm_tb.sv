@@ -2612,6 +2612,7 @@ module rsm_tb;
     int blocker;
     int write_id;
     int id;
+    int more[2];
     int credits;
     bit answered;
     bit [15:0] base;
@@ -2634,12 +2635,21 @@ module rsm_tb;
     watch_renewed(p);
     tick(delay);
     id = push_desc(pkt(p, base, head, 0, 5, 5));
-    wait_accepted(id);
+    // Two more messages queue their credits behind the first, so that the engine's return grants credits of
+    // one slice back to back, with older entries of the queue around them.
+    for (int k = 1; k <= 2; k++) begin
+      more[k - 1] = push_desc(pkt(p, base + 16'(k), head + 16'(k), 0, 5, 5));
+    end
+    wait_accepted(more[1]);
     tick(resume);
     credit_permille = 1000;
     expect_kind(id, KIND_ACK, what);
     expect_cmp(p, head, 5, 2'd0, 2000, what);
-    wait_credit(p, credits + 1, 2000, what);
+    for (int k = 1; k <= 2; k++) begin
+      expect_kind(more[k - 1], KIND_ACK, what);
+      expect_cmp(p, head + 16'(k), 5, 2'd0, 2000, what);
+    end
+    wait_credit(p, credits + 3, 2000, what);
     quiesce(what, 64);
     renewed[p] = 0;
     $display("%s: slice %0d, peer %0d behind %0d acks of peer %0d, descriptor taken %0d cycles after the answer, engine credits %0d cycles later: %s",
