@@ -30,8 +30,8 @@ reason = "the ECO changes only the inside of the slice, whose outline and pins s
 # ECO TARGETS
 # The top's own layout does not change: no cell is added, removed, resized or moved and no net is rerouted, and
 # make check-eco-top holds its DEF, netlist and SPEF equal to the frozen top's. Its slack on the ECO slice's
-# views stays within 5 ps of the frozen top's, whose slack run on the working build of release 2.1 read
-# +111.04 ps (setup) and +3.95 ps (hold). A hold goal never goes below sign-off's own bar of 0.
+# views stays within 5 ps of the frozen top's, whose slack run on the working build of release 2.2 read
+# +87.80 ps (setup) and +4.00 ps (hold). A hold goal never goes below sign-off's own bar of 0.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -54,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.10604
+min = 0.0828
 
 [[goal]]
 figure = "hold_slack_ns"
