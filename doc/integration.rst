@@ -211,7 +211,8 @@ scan ports, whose own budget is half the 10 ns period. The budgets stand in
 the slice's SDC of each mode, and the sign-off configuration holds the SDC to
 them. The tightest margins are the configuration inputs (15.2 ps) and the
 token inputs at FF (5.7 ps), which moved most between tops. On the top of
-release 2.1 the least margin is 8.1 ps (``desc_credit`` at SS, run 018). A
+release 2.2 the least margin is 1.3 ps (``err_status`` at FF, ``u_slice1``,
+run 019). A
 later top layout must be checked with ``make check-budgets`` before the slice
 views are reused.
 
@@ -233,12 +234,14 @@ typical only and their power is the 3 mW that the specification assumes.
 level           total (mW)   macros (mW)   leakage (mW) IR drop, worst rail
 =============== ============ ============= ============ ===================
 ``rsm_slice``   30.6         26.6          0.54         0.764% (limit 1%)
-``rsm_top``     148.1        143.0         0.41         1.078% (limit 2%)
+``rsm_top``     148.3        143.0         0.41         1.082% (limit 2%)
 =============== ============ ============= ============ ===================
 
-These are the frozen levels of run 018 (release 2.1). At the top, each slice
-counts as a macro with the power of its own run, so the top's 148.1 mW is the
-whole block. The drops of the two levels add to 1.84% against the 3% limit.
+These are the frozen levels of run 019 (release 2.2). At the top, each slice
+counts as a macro with the power of its own run, so the top's 148.3 mW is the
+whole block. The drops of the two levels add to 1.85% against the 3% limit.
+The top of release 2.2 draws 0.25 mW more than release 2.1's (148.1 mW), for
+the mends' 149 flops and their logic.
 Release 2.1 has 1% more total power than release 2.0 (30.2 and 146.7 mW),
 with 1.5% less leakage in the slice: its slice clock tree has 355 buffers
 against 295, and its chains run longer shift wires (run 018's record).
@@ -379,7 +382,7 @@ Which slice to take
 ~~~~~~~~~~~~~~~~~~~
 
 Chip integration takes ``rsm_slice_eco3``, in all four instances, with
-``rsm_top_eco3`` (release 2.1, run 018). In release 2.1 the tag-clear levels
+``rsm_top_eco3`` (release 2.2, run 019). In release 2.2, as in 2.1, the tag-clear levels
 ``rsm_slice_eco2`` and ``rsm_top_eco2``, which the third ECO starts from, are
 not signed off: the tag-clear ECO rerouted 1,827 nets against its own goal of
 at most 1,800, and every other check passed. The four slice builds differ only
@@ -393,7 +396,7 @@ build              function                     notes
 ``rsm_slice_eco2`` adds the coverage tag clear  tag alias closed; issue held after expiries;
                                                 release 1.1
 ``rsm_slice_eco3`` adds the re-read slot turn   made in metal from spare cells; retirement wait
-                                                bound 149 (row C4); release 2.0 and 2.1
+                                                bound 149 (row C4); release 2.0 to 2.2
 ================== ============================ =================================================
 
 Release 2.0 revised the base layers of every build to carry the spare cells,
@@ -406,7 +409,12 @@ Clocks, Test and Timing margins), so its layouts are not those of release 2.0.
 the 43 nets that the fix rerouted (run 018; 29 in release 2.0). Each top build differs from the frozen top
 only in the slice views and GDS that it merges.
 
-The scan chains of release 2.1 run in clock-leaf order inside each slice and
+Release 2.2 keeps the slice builds of release 2.1, whose final DEFs are the
+same, and lays the top out again with the ack merge's mends (review rows Y1
+and Y2). Its top has 149 more flops than release 2.1's, and the slice budgets
+hold on it with less margin (section Slice budgets).
+
+The scan chains of release 2.1 and 2.2 run in clock-leaf order inside each slice and
 at the top, so a test program must take each chain's order from the routed
 netlist of the release it tests. Chain lengths, scan ports and the order of
 the slices on each chain are unchanged.
@@ -424,9 +432,10 @@ What rests on estimates or was not run
 * The slice's budgets hold on the routed top of run 010 and on its rebuilds
   in runs 013 and 014, which gave the same least margin (5.7 ps), and on the
   revised top of release 2.0 (run 017, least margin 8.5 ps, ``tok_rsp_head``
-  at FF) and on the top of release 2.1 (run 018, least margin 8.1 ps,
-  ``desc_credit`` at SS). Another top layout needs ``make check-budgets`` before the views are
-  reused.
+  at FF), on the top of release 2.1 (run 018, least margin 8.1 ps,
+  ``desc_credit`` at SS) and on the top of release 2.2 (run 019, least margin
+  1.3 ps, ``err_status`` at FF). Another top layout needs ``make
+  check-budgets`` before the views are reused.
 * The ECO stage's fallback for a router stop on a pin without access has run
   only when forced (``make eco-retry-probe``, run 014's record). It routed
   clean and met timing, but rerouted 2,504 nets, over the ECO's own target of

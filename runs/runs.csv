@@ -55,3 +55,14 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 018,rsm_top_eco2,signoff,111.0,0,4.0,0,0,2900.2,,15541,--release FAIL on levels alone (its slice)
 018,rsm_slice_eco3,signoff,34.2,0,1.7,0,0,4811.4,54.13,29950,metal-only slot turn; 0 cells; 43 nets; --release PASS
 018,rsm_top_eco3,signoff,111.0,0,4.0,0,0,2900.2,,15541,frozen top with the metal-only slice; --release PASS
+019,rsm_top,global_route,98.2,,,9,not run,,,,working build: credit tags with the tag compare in the arbitration path
+019,rsm_top,global_route,67.6,,,28,not run,,,,working build: credit clearance formed a cycle ahead; routability-driven placement changed nothing
+019,rsm_top,global_route,92.5,,,3,not run,,,,working build: merge stage fenced in 16 x 18 um beside the ack-state register file
+019,rsm_top,global_route,86.2,,,1,not run,,,,working build: fence of 30 x 18 um with slice 0's queue
+019,rsm_top,global_route,-14.7,,,16272,not run,,,,working build: whole ack merge fenced west of token bank 0; dropped
+019,rsm_top,route,87.8,0,6.0,0,0,3041.0,,,working build: 30 x 18 um fence with its spare group kept in it; the layout of run 019
+019,rsm_slice,signoff,34.7,0,1.1,0,0,4620.2,52.84,28542,clean make signoff at e9aa55c; slice as release 2.1; --release PASS
+019,rsm_top,signoff,87.8,0,4.0,0,0,3041.0,,16224,credit order and AXI readies mended; ack merge fenced; --release FAIL on record alone (release 2.1's figures)
+019,rsm_slice_eco,signoff,33.9,0,2.4,0,0,4668.8,53.17,28867,--release PASS
+019,rsm_top_eco,signoff,87.8,0,4.0,0,0,3041.0,,16224,renewed record; --release FAIL on goals alone (release 2.1's setup goal of 106.04 ps)
+019,rsm_slice_eco3,signoff,34.2,0,1.7,0,0,4811.4,54.13,29950,tag-clear levels not run; --release PASS
