@@ -216,7 +216,8 @@ Unchecked and open
 * The tag-clear levels were not run (their runs were stopped at the start),
   and ``rsm_slice_eco2`` misses its own reroute goal as in run 018.
 * The power report of ``make signoff`` needs every level's whole run, so it
-  failed on the two tag-clear levels; it was run again on the other six.
+  cannot pass without the tag-clear levels; run by hand on the five levels
+  with a finished run, it passed.
 * The top's cell area is over release 2.1's own target (Top layout).
 * The bench of ``5979fdf`` kills the new survivor in a copy, but no sign-off
   run has read it. The bench does not reach the term that keeps a credit in a
