@@ -198,6 +198,7 @@ module rsm_tb;
   int        renewed_in_word;    // new-connection credits in the INIT_DONE word
   int        renewed_before;     // in a word before it
   int        renewed_after;      // in a word after it
+  longint    credits_of_slice[4]; // message credits of each slice at the port since the last core reset
 
   // AXI master
   typedef struct {
@@ -301,6 +302,7 @@ module rsm_tb;
         renewed[p] = 0;
         renewed_held[p] = 0;
       end
+      credits_of_slice = '{default: 0};
       cmp_log.delete();
       tmo_log.delete();
       core_quiet = 1;
@@ -475,6 +477,7 @@ module rsm_tb;
       if ($isunknown(re_tx_data[35:28])) begin
         fail($sformatf("unknown credit peer in %h", re_tx_data));
       end else begin
+        credits_of_slice[slice_of(credit_peer)]++;
         if (judge_credit_order(credit_peer, kind == KIND_INIT_DONE && ack_peer == credit_peer)) begin
           count_credit(credit_peer);
         end else begin
@@ -2550,6 +2553,22 @@ module rsm_tb;
     end
   endtask
 
+  // The same with the DUPs in one batch. The last two credits are spent one at a time, because up to two words can
+  // still be on their way to the port.
+  task automatic spend_engine_credits_batch(input int spare);
+    int ids[$];
+    int batch;
+    credit_permille = 0;
+    batch = int'(engine_credits - engine_words) - 2;
+    for (int k = 0; k < batch; k++) begin
+      ids.push_back(push_desc(pkt(spare, model.peers[spare].base - 16'd1, 0, 0, 64, 64)));
+    end
+    foreach (ids[k]) begin
+      expect_kind(ids[k], KIND_DUP, "spending the engine credits");
+    end
+    spend_engine_credits(spare);
+  endtask
+
   // Packets ahead of the window: a NACK_SEQ, then NACK_DROPs.
   task automatic queue_blocking_acks(input int peer, input int count);
     bit [15:0] base;
@@ -2746,6 +2765,107 @@ module rsm_tb;
     $display("%s: peer %0d %s", what, q, order_text(q));
   endtask
 
+  // A credit of another peer of the slice, given before p's init, waits at the top with p's INIT_DONE and the first
+  // credit of p's new connection behind it. The trial places that old credit at each of the eight entries of the
+  // slice's credit queue in turn, by the count of the slice's credits at the port. At least six messages of the
+  // slice return their credits between its last init and the old credit, so that the stale entries of the queue
+  // hold credits of the same init count as the old one. A wrong entry read for the credit behind the old one then
+  // lets the new credit out ahead of the INIT_DONE.
+  localparam int OLDER_FILLERS = 6;
+
+  task automatic credit_order_old_ahead(input int slice, input int entry, inout int ahead, inout bit [7:0] reached);
+    int p;
+    int older;
+    int filler;
+    int fillers;
+    int old_id;
+    int new_id;
+    int write_id;
+    int credits;
+    int position;
+    bit answered;
+    bit [15:0] base;
+    bit [15:0] head;
+    bit [15:0] old_msn;
+    longint filled;
+    longint resumed;
+    longint old_at;
+    longint done_at;
+    longint deadline;
+    string what;
+    p = peer_of(slice, 8 + entry);
+    older = peer_of(slice, 54);
+    what = $sformatf("init credit order, old credit at entry %0d of slice %0d", entry, slice);
+    base = model.peers[p].base + 16'(500 + 13 * entry);
+    head = model.peers[p].head + 16'(40 + entry);
+    credits = credit_count[p];
+
+    // messages of the slice ahead of the old credit
+    fillers = OLDER_FILLERS + (((entry - int'(credits_of_slice[slice]) - OLDER_FILLERS) % 8) + 8) % 8;
+    for (int k = 0; k < fillers; k++) begin
+      filler = peer_of(slice, 36 + k);
+      wait_peer_quiet(filler);
+      void'(push_desc(pkt(filler, model.peers[filler].base, model.peers[filler].head, 0, 5, 5)));
+    end
+    filled = credits_of_slice[slice] + fillers;
+    deadline = cycle + 2000;
+    while (credits_of_slice[slice] < filled && cycle < deadline) begin
+      tick();
+    end
+    if (credits_of_slice[slice] < filled) begin
+      abort($sformatf("%s: %0d of %0d credits of the slice returned", what, credits_of_slice[slice], filled));
+    end
+
+    // old credit held at the top
+    spend_engine_credits_batch(peer_of(slice ^ 1, 63));
+    wait_peer_quiet(older);
+    old_msn = model.peers[older].head;
+    old_id = push_desc(pkt(older, model.peers[older].base, old_msn, 0, 5, 5));
+    expect_cmp(older, old_msn, 5, 2'd0, 2000, what);
+
+    // init and the new connection's first message
+    issue_watched_init(p, base, head, write_id);
+    axi_wait(write_id, 2000, answered);
+    if (!answered) begin
+      abort($sformatf("%s: the PEER_INIT write got no answer", what));
+    end
+    watch_renewed(p);
+    new_id = push_desc(pkt(p, base, head, 0, 5, 5));
+    expect_cmp(p, head, 5, 2'd0, 2000, what);
+
+    // The new credit may still be on its way to the top when the completion leaves, so the engine grants again a
+    // few cycles later.
+    tick(4);
+    resumed = cycle;
+    credit_permille = 1000;
+    deadline = cycle + 2000;
+    while (credits_of_slice[slice] == filled && cycle < deadline) begin
+      tick();
+    end
+    old_at = cycle;
+    position = int'(credits_of_slice[slice] - 1) % 8;
+    expect_kind(old_id, KIND_ACK, what);
+    expect_kind(new_id, KIND_ACK, what);
+    wait_credit(p, credits + 1, 2000, what);
+    renewed[p] = 0;
+    done_at = init_done_at[p].size() > 0 ? init_done_at[p][$] : -1;
+
+    // The case is reached only when the old credit waited at the top through the init and then left first, from
+    // the planned entry and ahead of the INIT_DONE.
+    if (old_at == resumed || credit_cycle[older].size() == 0 || credit_cycle[older][$] != old_at) begin
+      fail($sformatf("%s: the old credit was not the slice's first credit after the engine granted again", what));
+    end else if (position != entry) begin
+      fail($sformatf("%s: the old credit left from entry %0d", what, position));
+    end else if (done_at > old_at) begin
+      ahead++;
+      reached[entry] = 1'b1;
+    end else begin
+      fail($sformatf("%s: the INIT_DONE did not wait for the old credit", what));
+    end
+    $display("%s: peer %0d after %0d messages of the slice, old credit of peer %0d at cycle %0d, %s",
+             what, p, fillers, older, old_at, order_text(p));
+  endtask
+
   // waiting acks, cycles from the write's answer to the descriptor, cycles until the engine grants again
   localparam int ORDER_CASES[16][3] = '{
     '{0, 0, 150}, '{0, 1, 20}, '{0, 2, 2}, '{0, 3, 8},
@@ -2755,6 +2875,9 @@ module rsm_tb;
   };
 
   task automatic test_init_credit_order();
+    int ahead;
+    bit [7:0] reached[4];
+    reached = '{default: '0};
     renewed_in_word = 0;
     renewed_before = 0;
     renewed_after = 0;
@@ -2766,6 +2889,20 @@ module rsm_tb;
     end
     $display("init credit order: %0d inits, the new connection's credit in the INIT_DONE word in %0d, before it in %0d, after it in %0d",
              $size(ORDER_CASES) + 8, renewed_in_word, renewed_before, renewed_after);
+
+    // old credit ahead, every entry of every slice
+    renewed_in_word = 0;
+    renewed_before = 0;
+    renewed_after = 0;
+    ahead = 0;
+    for (int entry = 0; entry < 8; entry++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        credit_order_old_ahead(slice, entry, ahead, reached[slice]);
+      end
+    end
+    quiesce("init credit order, old credit ahead", 64);
+    $display("init credit order, old credit ahead: 32 inits, the old credit before the INIT_DONE in %0d, the new connection's credit in the INIT_DONE word in %0d, before it in %0d, after it in %0d, entries reached per slice %b %b %b %b",
+             ahead, renewed_in_word, renewed_before, renewed_after, reached[0], reached[1], reached[2], reached[3]);
     check_registers("init credit order");
   endtask
 
