@@ -382,7 +382,8 @@ Which slice to take
 ~~~~~~~~~~~~~~~~~~~
 
 Chip integration takes ``rsm_slice_eco3``, in all four instances, with
-``rsm_top_eco3`` (release 2.2, run 019). In release 2.2, as in 2.1, the tag-clear levels
+``rsm_top_eco3`` (release 2.2, laid out in run 019 and signed off in run 020).
+In release 2.2, as in 2.1, the tag-clear levels
 ``rsm_slice_eco2`` and ``rsm_top_eco2``, which the third ECO starts from, are
 not signed off: the tag-clear ECO rerouted 1,827 nets against its own goal of
 at most 1,800, and every other check passed. The four slice builds differ only

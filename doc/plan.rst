@@ -671,7 +671,8 @@ review page.
 
 The sign-off command's mutants left survivors at each level, and each got a
 directed test (``init_base``, ``expire_rows``, ``init_reread``,
-``window_spacing`` and ``coverage_carry``). Four survivors remain. For none
+``window_spacing``, ``coverage_carry``, and the old-credit trials of
+``init_credit_order``). Four survivors remain. For none
 could we find a case that the specification tells apart, and the reasoning
 below was not proved by a tool:
 
