@@ -66,3 +66,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 019,rsm_slice_eco,signoff,33.9,0,2.4,0,0,4668.8,53.17,28867,--release PASS
 019,rsm_top_eco,signoff,87.8,0,4.0,0,0,3041.0,,16224,renewed record; --release FAIL on goals alone (release 2.1's setup goal of 106.04 ps)
 019,rsm_slice_eco3,signoff,34.2,0,1.7,0,0,4811.4,54.13,29950,tag-clear levels not run; --release PASS
+020,rsm_slice,signoff,34.7,0,1.1,0,0,4620.2,52.84,28542,sign-off of bb0d754 on run 019's layouts; --release PASS
+020,rsm_top,signoff,87.8,0,4.0,0,0,3041.0,,16224,--release PASS
+020,rsm_slice_eco,signoff,33.9,0,2.4,0,0,4668.8,53.17,28867,--release PASS
+020,rsm_top_eco,signoff,87.8,0,4.0,0,0,3041.0,,16224,--release PASS
+020,rsm_slice_eco2,signoff,32.2,0,1.3,0,0,4811.4,54.13,29950,tag clear; --release FAIL on goals alone: nets rerouted 1827 against its goal of 1800
+020,rsm_top_eco2,signoff,87.8,0,4.0,0,0,3041.0,,16224,--release FAIL on levels alone (its slice)
+020,rsm_slice_eco3,signoff,34.2,0,1.7,0,0,4811.4,54.13,29950,--release PASS
+020,rsm_top_eco3,signoff,87.8,0,4.0,0,0,3041.0,,16224,--release PASS
