@@ -128,7 +128,9 @@ simulator on the frozen build and on the patched sources of each ECO::
 
     init credit order, old credit ahead: 32 inits, the old credit before the INIT_DONE in 32, the new connection's credit in the INIT_DONE word in 0, before it in 0, after it in 32, entries reached per slice 11111111 11111111 11111111 11111111
 
-The line grows from 41,318 to 45,694 cycles.
+The line grows from 41,318 to 45,694 cycles. The sign-off command's bench
+check of ``rsm_slice_eco2`` alone (``make bench-rsm_slice_eco2``) also passed
+on it.
 
 Runs of the bench, gate-level, coverage and mutant checks alone read the
 bench of ``c55631e`` at ``rsm_top`` and ``rsm_top_eco3``, on the working
