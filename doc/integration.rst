@@ -136,21 +136,23 @@ testbench each copy is simulated as its RTL.
 ========== ========== ========== ===========
 instance   x (um)     y (um)     orientation
 ========== ========== ========== ===========
-u_slice0   7          62.5       R0
-u_slice1   91         62.5       R0
-u_slice2   175        62.5       R0
-u_slice3   259        62.5       R0
+u_slice0   6.48       55.08      R0
+u_slice1   95.04      55.08      R0
+u_slice2   183.60     55.08      R0
+u_slice3   272.16     55.08      R0
 ========== ========== ========== ===========
 
-Positions are planned and are snapped to the row grid by the floorplan script.
-The slice outline is 78.30 x 194.13 um and stays frozen from RTL freeze on,
-through the ECO. The rules at the slice boundary are:
+The floorplan script places the slices at a pitch of 88.56 um, the least
+multiple of 0.432 um over the slice width plus 10 um, from an edge margin of
+6.48 um, above a spine 55.08 um (204 rows of 0.27 um) high. The slice outline
+is 78.30 x 194.13 um and stays frozen from RTL freeze on, through the ECO. The
+rules at the slice boundary are:
 
 * every signal pin is on the south edge, facing the spine, on M5,
 * the slice routes signals on M1 to M6 and the top routes no signal over it,
 * the slice's supply pins are its M6 straps, which the top's M7 straps meet at
   every crossing,
-* the channels between slices are 10 um wide and hold no standard cells,
+* the channels between slices are 10.26 um wide and hold no standard cells,
 * every slice port is registered inside the slice, and each group of slice
   pins has its own budget, derived from the routed top (section Slice
   budgets).

@@ -353,14 +353,14 @@ macros (table above)                        3,195
 about 5,900 scan flops at 0.3645 um2        2,150
 about 17,100 other cells at 0.109 um2       1,864
 core needed at 53%                          13,600
-outline 74 x 185 um (1:2.5)                 13,690
+first estimate 74 x 185 um (1:2.5)          13,690
 =========================================== ===========
 
-On the estimate the outline is at 52.7%. The flop count comes from the state
-(section Size). The other cells are taken at 0.109 um2 each, between a small
-NAND and an AO22. Utilisation is measured on the placed design, cells and
-macros over core area. The outline grew to 78.30 x 194.13 um once the real
-cell area was known (run 004), and the routed slice is at 53.2% (run 009).
+On the first estimate the outline is at 52.7%. The flop count comes from the
+state (section Size). The other cells are taken at 0.109 um2 each, between a
+small NAND and an AO22. Utilisation is measured on the placed design, cells and
+macros over core area. The outline is 78.30 x 194.13 um, sized from the real
+cell area (run 004), and the routed slice is at 53.2% (run 009).
 
 All 388 signal pins sit on the south edge, in the order of Interface, section
 Slice level, from west to east: acks (66), descriptors (106), tokens (59),
@@ -388,24 +388,34 @@ Every macro has a 2 um keep-out.
 Top and spine
 ~~~~~~~~~~~~~
 
-The four slices stand in a row, all unmirrored, with 10 um channels, above a
-spine that holds the top's logic and SRAMs. Because every slice is unmirrored,
-each slice taps the descriptor broadcast bus at the same offset from its
-origin.
+The four slices stand in a row, all unmirrored, with channels of 10.26 um,
+above a spine that holds the top's logic and SRAMs. Because every slice is
+unmirrored, each slice taps the descriptor broadcast bus at the same offset
+from its origin.
+
+The floorplan script derives the sizes from the slice outline of
+78.30 x 194.13 um. Slices are placed on a step of 0.432 um, a multiple of both
+the M5 track pitch (0.048 um), since the slice pins sit on M5 tracks, and the
+site width (0.054 um). The core is 0.54 um inside the die.
 
 ========================== ============================================= ========
 size                       derivation                                    um
 ========================== ============================================= ========
-channel                    limit 12 um                                   10
-row of slices              4 x 74 + 3 x 10                               326
-spine height               token bank 42, two 2 um keep-outs, 9 um of     55
-                           port registers along the south edge
-die width                  326 + 2 x 7 margin                            340
-die height                 55 + 185 + 2 x 7.5 margin                     255
+slice pitch                least multiple of 0.432 over 78.30 + 10       88.56
+channel                    88.56 - 78.30, limit 12 um                    10.26
+row of slices              3 x 88.56 + 78.30                             344.0
+edge margin                15 x 0.432, die edge to the row of slices     6.48
+spine height               token bank 42, two 2 um keep-outs, 9 um of    55.08
+                           port registers along the south edge, rounded
+                           up to 204 rows of 0.27 um from the die edge
+die width                  344.0 + 2 x 6.48                              356.94
+die height                 55.08 + 194.13 + 0.54 core margin             249.75
 ========================== ============================================= ========
 
-The slices stand at x = 7, 91, 175 and 259 um and y = 62.5 um. The channels
-hold no standard cells, since every slice pin faces the spine.
+The slices stand at x = 6.48, 95.04, 183.60 and 272.16 um and y = 55.08 um,
+so they reach the top edge of the core area. The die's 89,146 um2 is the
+top's die-area limit. The channels hold no standard cells, since every slice
+pin faces the spine.
 
 The spine holds, from west to east: the descriptor input and steering, the ack
 merge with the ack-state register file and the reliability-engine pins at the
@@ -415,9 +425,9 @@ completion merge at the east end. The ack merge's merge stage and slice 0's
 queue are fenced in a box of 30 x 18 um beside the ack-state register file.
 Placed freely, they settled east of token bank 0, and slice 0's acks crossed
 the bank's column twice, where the global routes overflowed. The spine's
-17,930 um2 hold the 1,685 um2 of macros
-and about 2,450 um2 of cells (14,000 cells at the slice's average), so about
-23% is used. The room left serves the buffers of the spine buses and the hold
+core of 355.86 x 54.54 um, 19,410 um2, holds the 1,685 um2 of macros and about
+2,450 um2 of cells (14,000 cells at the slice's average), so about 21% is
+used. The room left serves the buffers of the spine buses and the hold
 buffers at the macro inputs.
 
 At the busiest cuts about 500 wires run along the spine (the descriptor bus,
